@@ -1,0 +1,358 @@
+Forward-link modulator: design plan
+===================================
+
+``fwdmod`` spreads, rotates and channelizes 32 users into one composite baseband stream.
+Each user owns one bin of a 32-bin synthesis bank that is oversampled by two, so one bank frame
+carries one chip of every user and gives 16 composite samples.
+The block is a second source on IHP SG13G2 of a sky130 part that stays in production.
+The same RTL builds for both kits, and only the memory and clock-cell wrappers differ.
+
+The clock is clk_core at 115.2 MHz.
+A frame is 96 cycles, which is 384 filter taps over four MAC lanes.
+A user slot is three cycles, and one output sample leaves every six cycles, so the output rate is
+19.2 Msps and every user runs at 1.2 Mchip/s.
+Configuration arrives on a byte-wide register ring on its own clock, clk_ring at 40 MHz.
+
+Units
+-----
+
+The units are listed in data-flow order.
+
+============== ====================================================================== ==========================
+Module         Function                                                               Memory
+============== ====================================================================== ==========================
+sym_in         pin registers and skid register of the symbol bus, 32 FIFO pointer      input buffer 512x32 2P
+               pairs (16 words a user), writes and reads the input buffer
+frame_seq      epoch register, frame and slot counters, restart sequence
+spreader       state-memory port schedule, long codes, NCO, symbol position, chip      user state 64x64 1P
+               mapping and gain, write-back
+rotator        16-stage CORDIC, angle from NCO phase and bin phase ramp
+bin_map        user-to-bin table, bin writes, written-bin masks                       bin buffer 256x32 2P
+ifft32         32-point radix-2 streaming IFFT of the finished half
+history        written-slot mask, bank-to-lane crossbar                               4 banks 256x32 2P
+mac_lane       complex-by-real multiply-accumulate (four instances)
+synth_filter   lane and coefficient schedule, lane sum, rounding, saturation,         coefficients 256x48 1P
+               output registers
+ring_node      ring byte parser and forwarder on clk_ring, ring end of the handshake
+cfg_regs       core end of the handshake, registers, seeds, status
+============== ====================================================================== ==========================
+
+The wrappers are ``mem_2p``, ``mem_1p``, ``clock_gate``, ``clock_mux``, ``sync_cell`` and
+``reset_sync``, one module each and one file per kit (``rtl/ihp``, ``rtl/sky130``).
+The build variable ``KIT`` (``ihp`` or ``sky130``) picks the files.
+No other file names a kit cell.
+
+Lane count
+~~~~~~~~~~
+
+The parameter ``LANES`` of ``fwdmod`` sets the MAC lanes and history banks.
+Only 4 is built, and an elaboration check rejects any other value.
+At 3 lanes a frame takes 128 cycles (14.4 Msps, below the target), and the three banks hold exactly
+the 24 frames that one output reads, so the frame being written has no free slot.
+At 6 lanes a frame takes 64 cycles, so a user slot would be two cycles, and the single-port state
+memory needs three accesses for each user.
+A 48-bit coefficient word also holds only four 12-bit taps.
+
+Frame and slot schedule
+-----------------------
+
+Cycles are counted in clk_core.
+Cycle *n* is the cycle that begins at rising edge *n*.
+A memory access "in cycle *c*" means that the macro samples its inputs at edge *c*, so the request
+is driven during cycle *c* - 1, and the wrapper's read register is loaded at edge *c* + 1.
+
+The frame counter runs 0 to 95.
+Slot *u* (user *u*) takes cycles 3\ *u* to 3\ *u* + 2.
+The state memory port is busy in every cycle of a running frame:
+
+========= ======================================= ==============================================
+Cycle     Port access                             Result
+========= ======================================= ==============================================
+3u        read state(u)                           state register valid in cycle 3u+1
+3u+1      read frequency((u+1) mod 32)            frequency register valid from cycle 3u+3
+3u+2      write state(u)                          data computed in cycle 3u+1
+========= ======================================= ==============================================
+
+The write-back data is computed in cycle 3\ *u* + 1 from the state register and the frequency
+word of user *u*, which was read in slot *u* - 1, and goes straight to the macro's data input.
+This update is the one path that cannot be pipelined.
+The frequency field of the frequency word lies in the same bits as the phase field of the state
+word, so both adder operands leave the same data pins.
+Before slot 0 of the first frame after every start, one lead-in cycle reads frequency(0).
+
+The input buffer head word of user *u* is read in cycle 3\ *u* and used in cycle 3\ *u* + 1
+beside the state register.
+
+Memory word layouts
+~~~~~~~~~~~~~~~~~~~
+
+State word, at address *u*:
+
+======= ============ ==================================================
+Bits    Field        Meaning
+======= ============ ==================================================
+63:40   phase        NCO phase, unsigned, 2\ :sup:`-24` turn
+39:36   symbol       symbol index in the current data word (0 to 15)
+35:29   chip         chip count in the current symbol
+28:14   code_i       I long-code register (15 bits)
+13:0    code_q       Q long-code register (14 bits)
+======= ============ ==================================================
+
+Frequency word, at address 32 + *u*:
+
+======= ============ ==================================================
+Bits    Field        Meaning
+======= ============ ==================================================
+63:40   frequency    NCO step a frame, two's complement, 2\ :sup:`-24` turn
+39:32   doppler      coarse Doppler step a frame, 2\ :sup:`-8` turn
+31:18   gain         chip amplitude, unsigned (0 to 16383)
+17:15   sf_log2      spreading factor 2\ :sup:`sf_log2` (1 to 128)
+14      enable       user transmits
+13:0    reserved     written as zero, ignored
+======= ============ ==================================================
+
+A seed register holds 29 bits in the positions of bits 28:0 of the state word (code_i seed in
+28:14, code_q seed in 13:0).
+
+Coefficient word *a* = 6\ *m* + *s* (*m* = 0 to 15, *s* = 0 to 5) holds the taps
+h[*m* + 16(4\ *s* + *l*)] for lane *l* = 0 to 3 in bits 12\ *l* + 11 to 12\ *l*, as 12-bit
+two's complement.
+Words 96 to 255 are not read by the filter.
+
+Spreader
+~~~~~~~~
+
+For each running slot of an active user the spreader computes, from the state word *S*, the
+frequency word *F* and the head word *D* of the user's FIFO:
+
+#. In the first frame after an epoch restart (the reload frame), *S* is replaced by phase 0,
+   symbol 0, chip 0 and the user's seed.
+#. Code chips are the top bits, ``ci = code_i[14]`` and ``cq = code_q[13]``.
+   The codes step as Fibonacci registers, shifting left with the feedback entering bit 0:
+   code_i with ``code_i[14] ^ code_i[13]`` (x\ :sup:`15` + x\ :sup:`14` + 1), and code_q with
+   ``code_q[13] ^ code_q[12] ^ code_q[11] ^ code_q[1]`` (x\ :sup:`14` + x\ :sup:`13` +
+   x\ :sup:`12` + x\ :sup:`2` + 1).
+   A zero seed gives a constant code.
+#. The data bits are ``di = D[2*symbol]`` and ``dq = D[2*symbol + 1]``.
+   The chip sample is I = (di ^ ci) ? -gain : +gain and Q = (dq ^ cq) ? -gain : +gain.
+#. The rotation angle is taken from the phase before the update.
+   The new phase is phase + frequency, modulo 2\ :sup:`24`.
+#. The chip count steps.
+   When it reaches 2\ :sup:`sf_log2` - 1 it returns to 0 and the symbol index steps.
+   When symbol 15 ends, the head word is popped from the FIFO and the next word starts at symbol 0.
+#. Underrun: if symbol and chip are both 0 and the FIFO is empty, the sample is zero, symbol and
+   chip stay at 0, and the user's underrun bit is set.
+   The codes and phase still step.
+#. A user whose enable bit is 0 steps its codes and phase, keeps its symbol position, pops nothing
+   and writes nothing to the bin buffer.
+#. An inactive user (active flag 0) is skipped.
+   Its words are read but reach no control logic, it pops nothing, writes nothing to the bin buffer
+   and has no write-back, so its state word is left as loaded.
+
+The FIFO emptiness of user *u* is judged when the head read is requested, in cycle 3\ *u* - 1.
+The head is read only when the FIFO is not empty, so a read never meets the write of the same
+address.
+
+Rotator
+~~~~~~~
+
+The angle, in 2\ :sup:`-16` turn, is
+
+  a = phase[23:8] + 256 * ((e * doppler) mod 256) + 32768 * (k[0] & f[0])   (mod 65536)
+
+where *e* is the frame index since the last epoch (8 bits, wraps), *k* the user's bin and *f* the
+frame number since the last start.
+The last term is the bank's frame-phase correction, (-1)\ :sup:`kf` for a hop of half the bin count.
+
+The CORDIC works on 18-bit two's complement *x*, *y* and *z*.
+A first stage rotates by the quadrant ``a[15:14]``: 0 gives (I, Q), 1 gives (-Q, I), 2 gives
+(-I, -Q) and 3 gives (Q, -I), with ``z = a[13:0]``.
+Fifteen iterations *i* = 0 to 14 follow.
+With *d* = +1 where *z* >= 0 and -1 otherwise:
+
+  x' = x - d (y >>> i),   y' = y + d (x >>> i),   z' = z - d A[i]
+
+with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1
+(round(2\ :sup:`16` atan(2\ :sup:`-i`) / 2 pi)).
+The results are x >>> 1 and y >>> 1 as 16-bit I and Q.
+``>>>`` is an arithmetic shift, which rounds toward minus infinity.
+The CORDIC gain (1.6468) and the final shift leave |I|, |Q| below 19,100 for any gain.
+
+Bin buffer and IFFT
+~~~~~~~~~~~~~~~~~~~
+
+Frame *f* writes half *f* mod 2 of the bin buffer, at word address 32(*f* mod 2) + *k*, with I in
+bits 31:16 and Q in 15:0.
+Each half has a 32-bit written-bin mask.
+The mask of half *f* mod 2 is cleared in cycle 0 of frame *f*, and both masks are cleared at every
+start.
+A bin whose mask bit is clear is read as zero.
+When two transmitting users are mapped to one bin, the later slot (the higher user number) wins
+and the ``bin_conflict`` status bit is set.
+
+The IFFT of frame *f* starts once the last bin write of frame *f* is done, which is before cycle
+96\ *f* + 114.
+It computes, as a 32-point radix-2 decimation-in-frequency transform, stage *t* = 0 to 4 with span
+*h* = 16 >> *t*: for every group start *b* and *i* = 0 to *h* - 1,
+
+  X'[b+i] = (X[b+i] + X[b+i+h]) >>> 1
+  X'[b+i+h] = ((X[b+i] - X[b+i+h]) W) >>> 15
+
+on the real and imaginary parts, where W = C + jS is entry *i* x 32 / (2\ *h*) of the twiddle
+table below and the complex product is (dr C - di S) + j(dr S + di C) computed exactly.
+After the last stage, position *p* holds sample x[bitrev5(*p*)].
+The result is about (1/32) sum X[k] exp(+j 2 pi k n / 32).
+Every intermediate value fits 16-bit two's complement.
+
+==== ====== ====== ==== ====== ======
+i    C      S      i    C      S
+==== ====== ====== ==== ====== ======
+0    16384  0      8    0      16384
+1    16069  3196   9    -3196  16069
+2    15137  6270   10   -6270  15137
+3    13623  9102   11   -9102  13623
+4    11585  11585  12   -11585 11585
+5    9102   13623  13   -13623 9102
+6    6270   15137  14   -15137 6270
+7    3196   16069  15   -16069 3196
+==== ====== ====== ==== ====== ======
+
+History and synthesis filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame *f* of the IFFT is written to bank *f* mod 4, slot (*f* / 4) mod 8, at word address
+32 x slot + *n*, and is complete before cycle 96\ *f* + 190.
+A 32-bit written-slot mask (bit *f* mod 32) is cleared at every start and set when a frame is
+written, and a slot whose bit is clear is read as zero.
+
+Output frame *F* is computed from cycle 0 of frame *F* + 2.
+Its sample *m* (0 to 15) is
+
+  y[m] = sat16((sum over j = 0..23 of h[m + 16j] x_(F-j)[(m + 16j) mod 32] + 512) >>> 10)
+
+on I and Q alike, with exact products and sum, where x_g is zero for a frame that has not been
+written since the last start.
+Over six cycles *s* = 0 to 5, lane *l* takes tap *j* = 4\ *s* + *l*, which reads bank
+(*F* - *l*) mod 4 at sample index *m* + 16(*l* mod 2).
+The four lanes therefore never read one bank in one cycle, across frame boundaries too, and one
+coefficient word serves all four lanes.
+The first 23 output frames after a start are those of a filter that starts from zero history.
+
+Output timing
+~~~~~~~~~~~~~
+
+With *T0* the first cycle of frame 0 after a start, sample *m* of output frame *F* is presented
+with ``out_valid`` = 1 in cycle *T0* + 204 + 96\ *F* + 6\ *m*.
+``out_valid`` is high in no other cycle.
+``out_i`` and ``out_q`` hold the last sample while ``out_valid`` is low, and are zero after reset.
+
+Epochs, starts and cuts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The epoch strobe is registered at its pin.
+A strobe is the first cycle in which the registered strobe is high after a cycle in which it was
+low.
+Call the cycle in which the registered strobe is first high *E*, so the pin was high at edge *E*.
+Let *c* be the frame counter in cycle *E*.
+
+==================================== ==========================================================
+Case at cycle E                      Outcome
+==================================== ==========================================================
+stopped, run bit 0                   none
+stopped, run bit 1                   start, *T0* = *E* + 3
+running, run bit 0                   stop: downstream units cleared, frames stop at *E* + 3
+running, run bit 1, c = 93           on grid: frame timing unchanged, the next frame (at *E* + 3)
+                                     is a reload frame and the epoch frame index returns to 0
+running, run bit 1, c /= 93          off grid: the frame is cut, ``epoch_cut`` is set, *T0* = *E* + 3
+during cycles E' to E' + 2 of        ignored, ``epoch_ignored`` is set
+an earlier strobe
+==================================== ==========================================================
+
+A start, a cut and a stop clear, at edge *E* + 1, every unit after the spreader: rotator contents,
+bin masks, IFFT, history mask and frame number, the filter and ``out_valid``.
+In a cut the slot in progress completes: user *u*'s write-back happens if its state read was in
+a cycle before *E* (3\ *u* < *c*), and its sample is discarded.
+Cycle *E* + 2 is the lead-in read of frequency(0), and *E* + 3 is cycle 0 of frame 0.
+After a start or a cut, frame 0 is a reload frame, the frame number and the epoch frame index
+are 0, and ``out_valid`` stays low until *T0* + 204.
+The input FIFOs are not touched.
+
+The run bit is read only at a strobe, so output timing after a start depends on clk_core inputs
+alone and not on synchronizer phase.
+
+Configuration while running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the bank runs, a ring write is held by the core until cycle 0 of the next frame.
+Register writes (bin map, active flags, seeds) are applied in that cycle.
+A state-word write of user *u* replaces the user's write-back in that frame, so the user's sample in
+that frame still comes from the old state and the next frame starts from the written word.
+A frequency-word write replaces that word's read in that frame, and the frequency register loads
+the written word.
+For user *u* >= 1 the word is first used in that frame, and for user 0 (read in cycle 94) in the
+next.
+A write that reaches the core within a few cycles of a frame boundary can land in either frame,
+depending on synchronizer phase.
+While stopped, every write is applied at once.
+
+Coefficient words are written and read only while stopped, since the filter reads the memory in
+every cycle of a running frame.
+A coefficient access while running is refused with a status.
+
+Clocks, resets and modes
+------------------------
+
+========= ========= ====== ============ ========================== ====================
+Clock     Port      Mode   Period       Setup / hold uncertainty   Relation
+========= ========= ====== ============ ========================== ====================
+clk_core  clk_core  func   8.68 ns      260 / 50 ps
+clk_ring  clk_ring  func   25 ns        750 / 50 ps                asynchronous
+clk_scan  clk_core  shift  40 ns        260 / 50 ps
+========= ========= ====== ============ ========================== ====================
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1,
+``scan_en`` = 1).
+In test mode a ``clock_mux`` puts the ring domain on clk_core, so that shift runs on one clock,
+the reset synchronizers are bypassed and the macro enables are held off.
+
+Each domain has its own active-low reset, asserted asynchronously and released through a
+``reset_sync`` at the second rising edge of its clock after the input rises.
+Every flop has an asynchronous reset except the held data registers of the ring handshake, which
+must keep their contents through a reset of the other side.
+Each reset also enters the other domain through a ``reset_sync`` of that domain, so it asserts
+there at once and is seen for at least two edges of that clock.
+The minimum length of either reset is 75 ns (three clk_ring periods, eight clk_core periods).
+
+The ring reaches the core through one four-phase request/acknowledge handshake:
+
+#. The ring node loads the held address, data and read flag, only while its request and its
+   synchronized acknowledge are both low, and then raises the request.
+#. The core synchronizes the request, takes the held registers into its own, applies the
+   access (at once, at the next frame boundary or at the user's slot), loads the held read data
+   and its status, and raises the acknowledge.
+#. The ring synchronizes the acknowledge, takes the read data and status, and drops the
+   request.
+   The core then drops the acknowledge.
+
+Either reset clears both ends.
+A reset of the core while a request is up makes the ring drop the request and report the
+transfer as aborted, so a transfer is either applied once with its own data or not at all.
+The crossings are the request, the acknowledge, the held data qualified by them, the two reset
+status signals and the reset synchronizers.
+
+Scan
+~~~~
+
+Full scan with eight chains is stitched by placement and shifted at 25 MHz on clk_core.
+The ring domain's flops form a chain of their own, so no chain changes clock tree, and no chain
+ends on the first stage of a synchronizer.
+The scan ports are declared in the RTL and ``scan_out`` is tied low until insertion.
+
+Clock gates
+~~~~~~~~~~~
+
+``clock_gate`` (sg13g2_slgcp_1 on IHP, sky130_fd_sc_hd__sdlclkp_1 on sky130, test enable on
+``scan_en``) is instantiated in the RTL where a group holds for many cycles: each seed register,
+the configuration registers, the rotator stages, the IFFT, and the MAC lanes while the bank is
+stopped.
+Both netlists therefore have the same clock gates.
