@@ -273,6 +273,8 @@ bin masks, IFFT, history mask and frame number, the filter and ``out_valid``.
 In a cut the slot in progress completes: user *u*'s write-back happens if its state read was in
 a cycle before *E* (3\ *u* < *c*), and its sample is discarded.
 Cycle *E* + 2 is the lead-in read of frequency(0), and *E* + 3 is cycle 0 of frame 0.
+A stop completes the slot in progress in the same way and starts no frame.
+The frame number and the epoch frame index of a frame hold their new values from its cycle 0.
 After a start or a cut, frame 0 is a reload frame, the frame number and the epoch frame index
 are 0, and ``out_valid`` stays low until *T0* + 204.
 The input FIFOs are not touched.
@@ -285,8 +287,9 @@ Configuration while running
 
 While the bank runs, a ring write is held by the core until cycle 0 of the next frame.
 Register writes (bin map, active flags, seeds) are applied in that cycle.
-A state-word write of user *u* replaces the user's write-back in that frame, so the user's sample in
-that frame still comes from the old state and the next frame starts from the written word.
+A state-word write of user *u* replaces the user's write-back in that frame, so the user's sample,
+pop and bin write in that frame still follow the old state and the next frame starts from the
+written word.
 A frequency-word write replaces that word's read in that frame, and the frequency register loads
 the written word.
 For user *u* >= 1 the word is first used in that frame, and for user 0 (read in cycle 94) in the
@@ -297,6 +300,8 @@ While stopped, every write is applied at once.
 
 Coefficient words are written and read only while stopped, since the filter reads the memory in
 every cycle of a running frame.
+A 96-bit written-word mask, cleared by core reset, makes a coefficient word that has not been
+written since then read as zero, so power-up contents never reach the output.
 A coefficient access while running is refused with a status.
 
 Clocks, resets and modes

@@ -423,10 +423,9 @@ class Modulator:
         return "cut"
 
     def _start(self, first_cycle):
-        missing = [a for a in range(COEFFICIENT_WORDS) if self.coefficients[a] is None]
-        if missing:
-            raise ModelError("coefficient words %s never written" % missing[:4])
-        self.taps = unpack_coefficients(self.coefficients[:COEFFICIENT_WORDS])
+        # a word not written since reset reads as zero
+        words = [word or 0 for word in self.coefficients[:COEFFICIENT_WORDS]]
+        self.taps = unpack_coefficients(words)
         self.running = True
         self.segment += 1
         self.segment_start = first_cycle

@@ -211,7 +211,7 @@ module fwdmod #(
   logic [15:0] rot_i;
   logic [15:0] rot_q;
   logic [4:0]  rot_bin;
-  logic [4:0]  rot_frame;
+  logic        rot_half;
 
   rotator u_rotator (
     .clk              (clk_core),
@@ -230,7 +230,7 @@ module fwdmod #(
     .rot_i            (rot_i),
     .rot_q            (rot_q),
     .rot_bin          (rot_bin),
-    .rot_frame        (rot_frame)
+    .rot_half         (rot_half)
   );
 
   // bin map and bin buffer
@@ -256,7 +256,7 @@ module fwdmod #(
     .rot_i           (rot_i),
     .rot_q           (rot_q),
     .rot_bin         (rot_bin),
-    .rot_frame       (rot_frame),
+    .rot_half        (rot_half),
     .binmap_we       (binmap_we),
     .binmap_user     (binmap_user),
     .binmap_bin      (binmap_bin),
@@ -283,7 +283,7 @@ module fwdmod #(
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .flush           (seq_flush),
-    .running         (seq_running),
+    .frame_start     (seq_frame_start),
     .cycle           (seq_cycle),
     .frame           (seq_frame),
     .ifft_rd_en      (ifft_rd_en),
@@ -298,9 +298,10 @@ module fwdmod #(
   );
 
   // history and synthesis filter
-  logic [LANES-1:0]       lane_rd_en;
-  logic [LANES*5-1:0]     lane_rd_frame;
-  logic [LANES*5-1:0]     lane_rd_index;
+  logic                   hist_rd_en;
+  logic [4:0]             hist_rd_frame;
+  logic [2:0]             hist_rd_step;
+  logic [3:0]             hist_rd_sample;
   logic [LANES*32-1:0]    lane_sample;
   logic                   coef_req;
   logic                   coef_write;
@@ -321,9 +322,10 @@ module fwdmod #(
     .hist_wr_index   (hist_wr_index),
     .hist_wr_data    (hist_wr_data),
     .hist_frame_done (hist_frame_done),
-    .lane_rd_en      (lane_rd_en),
-    .lane_rd_frame   (lane_rd_frame),
-    .lane_rd_index   (lane_rd_index),
+    .hist_rd_en      (hist_rd_en),
+    .hist_rd_frame   (hist_rd_frame),
+    .hist_rd_step    (hist_rd_step),
+    .hist_rd_sample  (hist_rd_sample),
     .lane_sample     (lane_sample)
   );
 
@@ -335,13 +337,14 @@ module fwdmod #(
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .flush         (seq_flush),
-    .running       (seq_running),
-    .cycle         (seq_cycle),
-    .frame         (seq_frame),
-    .lane_rd_en    (lane_rd_en),
-    .lane_rd_frame (lane_rd_frame),
-    .lane_rd_index (lane_rd_index),
-    .lane_sample   (lane_sample),
+    .running        (seq_running),
+    .frame_start    (seq_frame_start),
+    .frame          (seq_frame),
+    .hist_rd_en     (hist_rd_en),
+    .hist_rd_frame  (hist_rd_frame),
+    .hist_rd_step   (hist_rd_step),
+    .hist_rd_sample (hist_rd_sample),
+    .lane_sample    (lane_sample),
     .coef_req      (coef_req),
     .coef_write    (coef_write),
     .coef_addr     (coef_addr),
@@ -394,6 +397,7 @@ module fwdmod #(
     .core_rdata       (core_rdata),
     .core_result      (core_result),
     .running          (seq_running),
+    .cut              (seq_cut),
     .frame_start      (seq_frame_start),
     .ctrl_run         (ctrl_run),
     .active           (active),

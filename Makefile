@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+include flow/kit.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/fwdmod.toml
+PYTHON ?= python3
+
+.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 counts clean
+
+# the test command of the project
+test: model-test cases lanes-check bench
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# the committed cases must be what the generator writes
+cases:
+	rm -rf build/cases && mkdir -p build/cases
+	CASES_DIR=build/cases $(PYTHON) model/gen_cases.py
+	diff -r tests/cases build/cases
+
+# only LANES = 4 elaborates
+lanes-check:
+	mkdir -p build/lanes
+	! verilator --lint-only -Wno-fatal -Werror-USERFATAL --top-module fwdmod -GLANES=3 \
+	  $(RTL_KIT_FILES) rtl/*.sv $(KIT_SIM_MODELS) $(addprefix +define+,$(KIT_SIM_DEFINES)) \
+	  >build/lanes/lanes3.log 2>&1
+	grep -q "LANES must be 4" build/lanes/lanes3.log
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# continuous integration: tests, then the flow through global placement and its checks
+ci: test ci-flow
+
+ci-flow: place check-placed check-floorplan early
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# sky130 reference netlist and the flop and clock-gate counts of both netlists
+sky130:
+	yosys -c flow/sky130/synth.tcl
+
+counts: sky130
+	tclsh scripts/count_cells.tcl build/sky130/fwdmod_sky130.v
+	tclsh scripts/count_cells.tcl $(FLOW_RESULTS)/1_synth.v
+
+clean:
+	rm -rf build/*

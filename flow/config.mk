@@ -1,0 +1,52 @@
+export DESIGN_NAME = fwdmod
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+
+# design sources
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+               RM_IHPSG13_1P_64x64_c2_bm_bist \
+               RM_IHPSG13_2P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# synthesis
+# cells are mapped against the slow corner, where clk_core must close
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.4
+export CORE_MARGIN = 10
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export IO_CONSTRAINTS = flow/io.tcl
+export PDN_TCL = flow/pdn.tcl
+export MACRO_PLACE_HALO = 10 10
+
+# placement
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = flow/place.tcl

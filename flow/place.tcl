@@ -1,0 +1,3 @@
+# supply pins of the cells that placement added
+# the port and repair buffers arrive without supply connections, and the stock flow joins them only at the end
+global_connect
