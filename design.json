@@ -56,8 +56,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=config_change",
+      "+test=late_user",
+      "+test=epoch_cut",
+      "+test=underrun",
+      "+test=ring +seed=3",
+      "+test=fifo +seed=4",
+      "+test=epoch +seed=5",
+      "+test=bins +seed=6",
+      "+test=resets +seed=1",
+      "+test=resets +seed=7",
+      "+test=transfer +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/fwdmod_model.py",

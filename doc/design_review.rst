@@ -13,8 +13,8 @@ First review
 +-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
 | ID  | Severity | Failing case                              | Fix                                       | Covered by                       |
 +=====+==========+===========================================+===========================================+==================================+
-| R1  | high     | A one-way toggle from ring to core: a     | Four-phase request and acknowledge, both  | test=reset_ring, test=reset_core |
-|     |          | ring reset makes the core write zeros to  | ends cleared by either reset, each reset  | (reset swept over a transfer),   |
+| R1  | high     | A one-way toggle from ring to core: a     | Four-phase request and acknowledge, both  | test=resets, test=transfer       |
+|     |          | ring reset makes the core write zeros to  | ends cleared by either reset, each reset  | (resets swept over a transfer),  |
 |     |          | address 0, a core reset replays the last  | synchronized into the other domain, busy  | test=ring (busy), the crossings  |
 |     |          | write, a write during core reset is lost  | while an acknowledge is outstanding or    | check                            |
 |     |          | silently.                                 | the core is in reset.                     |                                  |
@@ -70,7 +70,7 @@ Second review
 |     |          | word in the skid register, sym_ready      | disabled user is taken and discarded, and |                                  |
 |     |          | stays low and the other 31 users underrun.| the user's overflow bit is set.           |                                  |
 +-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
-| S2  | high     | A ring reset clears the held address and  | Held address, data and read-data          | test=reset_ring (reset swept     |
+| S2  | high     | A ring reset clears the held address and  | Held address, data and read-data          | test=transfer (ring reset swept  |
 |     |          | data while the core still sees the        | registers have no reset and load only     | over a transfer)                 |
 |     |          | request, so the core writes corrupted     | while both ends of the handshake are      |                                  |
 |     |          | data.                                     | idle.                                     |                                  |

@@ -6,8 +6,6 @@ module mac_lane (
   input  logic [31:0]        sample,
   input  logic [11:0]        tap,
   input  logic               first,
-  output logic signed [27:0] product_i,
-  output logic signed [27:0] product_q,
   output logic signed [30:0] acc_i,
   output logic signed [30:0] acc_q
 );
@@ -27,8 +25,12 @@ module mac_lane (
   logic [DIGITS-1:0]  one_q_n;
   logic [DIGITS-1:0]  two_q_n;
   logic [DIGITS-1:0]  negative_q_n;
+  logic [11:0]        negative_bits_i;
+  logic [11:0]        negative_bits_q;
   logic signed [27:0] sum_i;
   logic signed [27:0] sum_q;
+  logic signed [27:0] product_i;
+  logic signed [27:0] product_q;
   logic               group_first;
   logic signed [30:0] next_acc_i;
   logic signed [30:0] next_acc_q;
@@ -54,12 +56,13 @@ module mac_lane (
   end
 
   // partial products
-  // a negative row is the inverted selection, and its missing one enters at the row's lowest bit
+  // a negative row is the inverted selection, and the missing ones enter together as one more operand
   function automatic logic signed [27:0] booth_sum(logic signed [15:0] x, logic [DIGITS-1:0] row_one,
-                                                    logic [DIGITS-1:0] row_two, logic [DIGITS-1:0] row_negative);
+                                                    logic [DIGITS-1:0] row_two, logic [DIGITS-1:0] row_negative,
+                                                    logic [11:0] negative_bits);
     logic signed [16:0] selected;
     logic signed [27:0] sum;
-    sum = '0;
+    sum = 28'(negative_bits);
     for (int k = 0; k < DIGITS; k++) begin
       selected = '0;
       if (row_one[k]) begin
@@ -69,13 +72,22 @@ module mac_lane (
         selected = {x, 1'b0};
       end
       selected = selected ^ {17{row_negative[k]}};
-      sum = sum + (28'(selected) <<< (2 * k)) + (28'(row_negative[k]) << (2 * k));
+      sum = sum + (28'(selected) <<< (2 * k));
     end
     return sum;
   endfunction
 
-  assign sum_i = booth_sum(x_i, one_i, two_i, negative_i);
-  assign sum_q = booth_sum(x_q, ~one_q_n, ~two_q_n, ~negative_q_n);
+  always_comb begin
+    for (int k = 0; k < DIGITS; k++) begin
+      negative_bits_i[2*k] = negative_i[k];
+      negative_bits_i[2*k+1] = 1'b0;
+      negative_bits_q[2*k] = ~negative_q_n[k];
+      negative_bits_q[2*k+1] = 1'b0;
+    end
+  end
+
+  assign sum_i = booth_sum(x_i, one_i, two_i, negative_i, negative_bits_i);
+  assign sum_q = booth_sum(x_q, ~one_q_n, ~two_q_n, ~negative_q_n, negative_bits_q);
 
   // a group of six taps starts from its first product
   // the choice follows the adder, so the group flag's fanout stays off the carry chain

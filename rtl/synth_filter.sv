@@ -44,16 +44,13 @@ module synth_filter #(
   logic               read_written;
   logic               tap_written;
   logic [47:0]        tap_word;
-  logic signed [27:0] product_i [4];
-  logic signed [27:0] product_q [4];
   logic signed [30:0] acc_i [4];
   logic signed [30:0] acc_q [4];
   logic signed [32:0] total_i;
   logic signed [32:0] total_q;
   logic [15:0]        result_i;
   logic [15:0]        result_q;
-  logic [15:0]        next_out_i;
-  logic [15:0]        next_out_q;
+  logic               last_q_n;
 
   // tap schedule
   // the registers hold the read of frame cycle c during cycle c + 1, and the macros sample it at
@@ -173,71 +170,61 @@ module synth_filter #(
   // lanes
   // each lane registers the group flag itself, so it is handed over a cycle ahead
   mac_lane u_lane0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .enable    (running),
-    .sample    (lane_sample[31:0]),
-    .tap       (tap_word[11:0]),
-    .first     (first_pipe[2]),
-    .product_i (product_i[0]),
-    .product_q (product_q[0]),
-    .acc_i     (acc_i[0]),
-    .acc_q     (acc_q[0])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (running),
+    .sample  (lane_sample[31:0]),
+    .tap     (tap_word[11:0]),
+    .first   (first_pipe[2]),
+    .acc_i   (acc_i[0]),
+    .acc_q   (acc_q[0])
   );
 
   mac_lane u_lane1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .enable    (running),
-    .sample    (lane_sample[63:32]),
-    .tap       (tap_word[23:12]),
-    .first     (first_pipe[2]),
-    .product_i (product_i[1]),
-    .product_q (product_q[1]),
-    .acc_i     (acc_i[1]),
-    .acc_q     (acc_q[1])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (running),
+    .sample  (lane_sample[63:32]),
+    .tap     (tap_word[23:12]),
+    .first   (first_pipe[2]),
+    .acc_i   (acc_i[1]),
+    .acc_q   (acc_q[1])
   );
 
   mac_lane u_lane2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .enable    (running),
-    .sample    (lane_sample[95:64]),
-    .tap       (tap_word[35:24]),
-    .first     (first_pipe[2]),
-    .product_i (product_i[2]),
-    .product_q (product_q[2]),
-    .acc_i     (acc_i[2]),
-    .acc_q     (acc_q[2])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (running),
+    .sample  (lane_sample[95:64]),
+    .tap     (tap_word[35:24]),
+    .first   (first_pipe[2]),
+    .acc_i   (acc_i[2]),
+    .acc_q   (acc_q[2])
   );
 
   mac_lane u_lane3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .enable    (running),
-    .sample    (lane_sample[127:96]),
-    .tap       (tap_word[47:36]),
-    .first     (first_pipe[2]),
-    .product_i (product_i[3]),
-    .product_q (product_q[3]),
-    .acc_i     (acc_i[3]),
-    .acc_q     (acc_q[3])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (running),
+    .sample  (lane_sample[127:96]),
+    .tap     (tap_word[47:36]),
+    .first   (first_pipe[2]),
+    .acc_i   (acc_i[3]),
+    .acc_q   (acc_q[3])
   );
 
   // lane sum, rounding and saturation
-  // the sum is formed a cycle early, from the accumulators and the last products, and registered, so
-  // that the output registers see only the flush-gated load in their own cycle
-  // the rounding constant enters here as one more operand of the sum
+  // the rounding constant enters as one more operand of the sum
   always_comb begin
     total_i = 33'sd512;
     total_q = 33'sd512;
     for (int l = 0; l < 4; l++) begin
-      total_i = total_i + 33'(acc_i[l]) + 33'(product_i[l]);
-      total_q = total_q + 33'(acc_q[l]) + 33'(product_q[l]);
+      total_i = total_i + 33'(acc_i[l]);
+      total_q = total_q + 33'(acc_q[l]);
     end
   end
 
@@ -252,13 +239,15 @@ module synth_filter #(
   endfunction
 
   // output registers
+  // the q half loads from its own copy of last_pipe[4], held inverted because synthesis merges equal
+  // registers, so that the late flush drives two small enable trees
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_out_i <= '0;
-      next_out_q <= '0;
-    end else if (last_pipe[3]) begin
-      next_out_i <= result_i;
-      next_out_q <= result_q;
+      last_q_n <= 1'b1;
+    end else if (flush) begin
+      last_q_n <= 1'b1;
+    end else begin
+      last_q_n <= ~last_pipe[3];
     end
   end
 
@@ -270,8 +259,10 @@ module synth_filter #(
     end else begin
       out_valid <= last_pipe[4] & ~flush;
       if (last_pipe[4] && !flush) begin
-        out_i <= next_out_i;
-        out_q <= next_out_q;
+        out_i <= result_i;
+      end
+      if (!last_q_n && !flush) begin
+        out_q <= result_q;
       end
     end
   end

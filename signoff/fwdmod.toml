@@ -26,3 +26,8 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# the two-port same-address assertion lives in mem_2p, where the bench cannot look
+[[fault]]
+patch = "tests/faults/same_address.patch"
+fails = "bench"
