@@ -30,7 +30,7 @@ lanes-check:
 	grep -q "LANES must be 4" build/lanes/lanes3.log
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # continuous integration: tests, then the flow through global placement and its checks
 ci: test ci-flow

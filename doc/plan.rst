@@ -361,3 +361,34 @@ Clock gates
 the configuration registers, the rotator stages, the IFFT, and the MAC lanes while the bank is
 stopped.
 Both netlists therefore have the same clock gates.
+
+Size
+----
+
+The first syntheses were far above the planned 31,000 cells, so the planned size is corrected here
+to about 54,000 cells, and the design is neither padded nor cut.
+The counts below are of the IHP netlist synthesized in run place_2 (runs/runs.rst), memory
+wrappers included, before buffering, scan and the clock tree.
+
+============================== ============== ========== ===================================================
+Unit                           Planned cells  Synthesized Cause of the difference
+============================== ============== ========== ===================================================
+ring_node, cfg_regs, seeds     3,000          6,783      928 seed flops, two 32:1 seed multiplexers, one-hot
+                                                         decode, 35 clock gates
+sym_in                         1,500          3,416      32 pointer pairs with their 32:1 multiplexers, the
+                                                         registered head read
+frame_seq, spreader            2,800          1,715
+rotator                        7,000          7,182
+bin_map                        700            1,996      two 32:1 table lookups, two 32-bit masks, 295 ties
+ifft32                         8,000          15,687     exact 17x16 twiddle products in two cycles on
+                                                         stages 0 and 1, 1,609 flops
+history, crossbar              1,200          925
+mac_lane x 4                   6,400          13,156     two exact 16x12 products and two 31-bit
+                                                         accumulators a lane
+synth_filter                   800            2,195      96-bit coefficient written-word mask, output
+                                                         rounding and saturation
+total                          31,400         54,499
+============================== ============== ========== ===================================================
+
+Placement of run place_2 holds 53,808 instances (scan flops and ties included) at 54% of the
+1453 x 2034 um core, macros included.

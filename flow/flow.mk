@@ -5,22 +5,30 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$
 OPENROAD_CHECK = openroad -no_splash -threads 8 -exit
 
 # stale stages
-# the stock flow does not track its hook scripts, so a stage is cleaned when one of them is newer than its result
-FLOORPLAN_HOOKS = $(FLOW_CONFIG) flow/floorplan.tcl flow/io.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_HOOKS = $(FLOW_CONFIG) flow/place.tcl
-newer = $(shell find $(1) -newer $(2) 2>/dev/null | head -1)
+# the stock flow tracks neither its hook scripts nor file contents, so a stage is cleaned whenever the
+# hash of its inputs differs from the one stored beside its result
+SYNTH_INPUTS = $(FLOW_CONFIG) $(RTL_FILES) $(SDC_FILE) constraints/environment.sdc
+FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/floorplan.tcl flow/io.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.tcl
+inputs_hash = $(shell cat $(1) | sha1sum | cut -c1-40)
+stale = $(if $(filter $(call inputs_hash,$(2)),$(shell cat $(FLOW_RESULTS)/.$(1).hash 2>/dev/null)),,$(ORFS) clean_$(1))
+stamp = mkdir -p $(FLOW_RESULTS) && echo $(call inputs_hash,$(2)) > $(FLOW_RESULTS)/.$(1).hash
 
 .PHONY: synth floorplan place check-placed check-floorplan
 synth:
+	$(call stale,synth,$(SYNTH_INPUTS))
 	$(ORFS) synth
+	$(call stamp,synth,$(SYNTH_INPUTS))
 
-floorplan:
-	$(if $(call newer,$(FLOORPLAN_HOOKS),$(FLOW_RESULTS)/2_floorplan.odb),$(ORFS) clean_floorplan)
+floorplan: synth
+	$(call stale,floorplan,$(FLOORPLAN_INPUTS))
 	$(ORFS) floorplan
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS))
 
 place: floorplan
-	$(if $(call newer,$(PLACE_HOOKS),$(FLOW_RESULTS)/3_place.odb),$(ORFS) clean_place)
+	$(call stale,place,$(PLACE_INPUTS))
 	$(ORFS) place
+	$(call stamp,place,$(PLACE_INPUTS))
 
 check-placed:
 	for mode in func shift; do \

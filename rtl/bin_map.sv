@@ -28,20 +28,55 @@ module bin_map (
 );
 
   // user-to-bin table
+  // a write is held for a cycle and applied from the held registers, so the late write strobe reaches one
+  // flop only; reads in that cycle take the held entry, which keeps the table update at the next edge
   logic [4:0] bin_of_user_q [32];
+  logic       held_write_q;
+  logic [4:0] held_user_q;
+  logic [4:0] held_bin_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_write_q <= 1'b0;
+      held_user_q <= '0;
+      held_bin_q <= '0;
+    end else begin
+      held_write_q <= binmap_we;
+      held_user_q <= binmap_user;
+      held_bin_q <= binmap_bin;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int u = 0; u < 32; u++) begin
         bin_of_user_q[u] <= 5'(u);
       end
-    end else if (binmap_we) begin
-      bin_of_user_q[binmap_user] <= binmap_bin;
+    end else if (held_write_q) begin
+      bin_of_user_q[held_user_q] <= held_bin_q;
     end
   end
 
-  assign lookup_bin = bin_of_user_q[lookup_user];
-  assign cfg_bin_value = bin_of_user_q[cfg_bin_user];
+  // reads through a one-hot decode, so that each user bit drives the decoder only
+  logic [31:0] lookup_select;
+  logic [31:0] cfg_select;
+  logic [4:0]  lookup_table;
+  logic [4:0]  cfg_table;
+
+  assign lookup_select = 32'd1 << lookup_user;
+  assign cfg_select = 32'd1 << cfg_bin_user;
+
+  always_comb begin
+    lookup_table = '0;
+    cfg_table = '0;
+    for (int u = 0; u < 32; u++) begin
+      lookup_table = lookup_table | ({5{lookup_select[u]}} & bin_of_user_q[u]);
+      cfg_table = cfg_table | ({5{cfg_select[u]}} & bin_of_user_q[u]);
+    end
+  end
+
+  assign lookup_bin = (held_write_q && lookup_user == held_user_q) ? held_bin_q : lookup_table;
+  assign cfg_bin_value = (held_write_q && cfg_bin_user == held_user_q) ? held_bin_q : cfg_table;
 
   // written-bin masks
   logic [31:0] written_q [2];
@@ -110,24 +145,19 @@ module bin_map (
 
   // read masking
   // the mask bit is taken with the request and delayed to meet the wrapper's read register
-  // one copy per half word keeps the mask off a buffer tree in front of the first IFFT stage
   logic read_written_q;
-  logic data_written_re_q;
-  logic data_written_im_q;
+  logic data_written_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_written_q <= 1'b0;
-      data_written_re_q <= 1'b0;
-      data_written_im_q <= 1'b0;
+      data_written_q <= 1'b0;
     end else begin
       read_written_q <= ifft_rd_en & written_q[ifft_rd_half][ifft_rd_bin];
-      data_written_re_q <= read_written_q;
-      data_written_im_q <= read_written_q;
+      data_written_q <= read_written_q;
     end
   end
 
-  assign ifft_rd_data[31:16] = data_written_re_q ? bin_data[31:16] : '0;
-  assign ifft_rd_data[15:0] = data_written_im_q ? bin_data[15:0] : '0;
+  assign ifft_rd_data = data_written_q ? bin_data : '0;
 
 endmodule

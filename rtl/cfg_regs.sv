@@ -55,8 +55,9 @@ module cfg_regs (
   logic        core_ack_q;
   logic        orphan_q;
   logic        command_read_q;
-  logic [15:0] command_addr_q;
+  logic [7:0]  command_addr_q;
   logic [63:0] command_wdata_q;
+  logic        read_wait_q;
   logic [63:0] reply_rdata_q;
   logic [1:0]  reply_result_q;
   logic        word_req_q;
@@ -88,9 +89,51 @@ module cfg_regs (
     end
   end
 
+  // address decode
+  // the held address is decoded before the command registers, so that the selects and the user
+  // come from flops and the outcome logic after them stays shallow
+  logic        ring_ctrl;
+  logic        ring_status;
+  logic        ring_active;
+  logic        ring_loaded;
+  logic        ring_underrun;
+  logic        ring_overflow;
+  logic        ring_binmap;
+  logic        ring_seed;
+  logic        ring_word;
+  logic        ring_coef;
+  logic        ring_local;
+  logic [31:0] ring_user;
+
+  assign ring_ctrl = (ring_addr == 16'h0000);
+  assign ring_status = (ring_addr == 16'h0001);
+  assign ring_active = (ring_addr == 16'h0002);
+  assign ring_loaded = (ring_addr == 16'h0003);
+  assign ring_underrun = (ring_addr == 16'h0004);
+  assign ring_overflow = (ring_addr == 16'h0005);
+  assign ring_binmap = (ring_addr[15:5] == 11'h008);
+  assign ring_seed = (ring_addr[15:5] == 11'h010);
+  assign ring_word = (ring_addr[15:6] == 10'h040);
+  assign ring_coef = (ring_addr[15:8] == 8'h20);
+  assign ring_local = ring_ctrl | ring_status | ring_active | ring_loaded | ring_underrun | ring_overflow | ring_binmap | ring_seed;
+  assign ring_user = 32'd1 << ring_addr[4:0];
+
   // command registers
-  logic take;
-  logic command_clk;
+  logic        take;
+  logic        command_clk;
+  logic        select_ctrl_q;
+  logic        select_status_q;
+  logic        select_active_q;
+  logic        select_loaded_q;
+  logic        select_underrun_q;
+  logic        select_overflow_q;
+  logic        select_binmap_q;
+  logic        select_seed_q;
+  logic        select_word_q;
+  logic        select_coef_q;
+  logic        select_local_q;
+  logic        select_none_q;
+  logic [31:0] user_q;
 
   assign take = request_seen & ring_ready_q & ~pending_q & ~core_ack_q;
 
@@ -106,43 +149,53 @@ module cfg_regs (
       command_read_q <= 1'b0;
       command_addr_q <= '0;
       command_wdata_q <= '0;
+      select_ctrl_q <= 1'b0;
+      select_status_q <= 1'b0;
+      select_active_q <= 1'b0;
+      select_loaded_q <= 1'b0;
+      select_underrun_q <= 1'b0;
+      select_overflow_q <= 1'b0;
+      select_binmap_q <= 1'b0;
+      select_seed_q <= 1'b0;
+      select_word_q <= 1'b0;
+      select_coef_q <= 1'b0;
+      select_local_q <= 1'b0;
+      select_none_q <= 1'b0;
+      user_q <= '0;
     end else begin
       command_read_q <= ring_read;
-      command_addr_q <= ring_addr;
+      command_addr_q <= ring_addr[7:0];
       command_wdata_q <= ring_wdata;
+      select_ctrl_q <= ring_ctrl;
+      select_status_q <= ring_status;
+      select_active_q <= ring_active;
+      select_loaded_q <= ring_loaded;
+      select_underrun_q <= ring_underrun;
+      select_overflow_q <= ring_overflow;
+      select_binmap_q <= ring_binmap;
+      select_seed_q <= ring_seed;
+      select_word_q <= ring_word;
+      select_coef_q <= ring_coef;
+      select_local_q <= ring_local;
+      select_none_q <= ~(ring_local | ring_word | ring_coef);
+      user_q <= ring_user;
     end
   end
 
-  // address decode
-  logic select_ctrl;
-  logic select_status;
-  logic select_active;
-  logic select_loaded;
-  logic select_underrun;
-  logic select_overflow;
-  logic select_binmap;
-  logic select_seed;
-  logic select_word;
-  logic select_coef;
-  logic select_local;
-  logic select_none;
-
-  assign select_ctrl = (command_addr_q == 16'h0000);
-  assign select_status = (command_addr_q == 16'h0001);
-  assign select_active = (command_addr_q == 16'h0002);
-  assign select_loaded = (command_addr_q == 16'h0003);
-  assign select_underrun = (command_addr_q == 16'h0004);
-  assign select_overflow = (command_addr_q == 16'h0005);
-  assign select_binmap = (command_addr_q[15:5] == 11'h008);
-  assign select_seed = (command_addr_q[15:5] == 11'h010);
-  assign select_word = (command_addr_q[15:6] == 10'h040);
-  assign select_coef = (command_addr_q[15:8] == 8'h20);
-  assign select_local = select_ctrl | select_status | select_active | select_loaded | select_underrun | select_overflow | select_binmap | select_seed;
-  assign select_none = ~(select_local | select_word | select_coef);
+  // register reads take two cycles
+  // the first loads the read-back into the held reply, the second completes the transfer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wait_q <= 1'b0;
+    end else begin
+      read_wait_q <= take;
+    end
+  end
 
   // access outcome
   // the start sequence counts as running here, because frame 0 follows it with no free port cycle
   logic bank_busy;
+  logic local_capture;
   logic local_read;
   logic local_write;
   logic refuse;
@@ -151,12 +204,13 @@ module cfg_regs (
   logic finish;
 
   assign bank_busy = running | cut;
-  assign local_read = pending_q & command_read_q & select_local;
-  assign local_write = pending_q & ~command_read_q & select_local & (~bank_busy | frame_start);
-  assign refuse = pending_q & bank_busy & ((select_word & command_read_q & ~word_req_q) | (select_coef & ~coef_req_q));
+  assign local_capture = read_wait_q & command_read_q & select_local_q;
+  assign local_read = pending_q & ~read_wait_q & command_read_q & select_local_q;
+  assign local_write = pending_q & ~command_read_q & select_local_q & (~bank_busy | frame_start);
+  assign refuse = pending_q & bank_busy & ((select_word_q & command_read_q & ~word_req_q) | (select_coef_q & ~coef_req_q));
   assign word_finish = word_req_q & word_done;
   assign coef_finish = coef_req_q & coef_done;
-  assign finish = local_read | local_write | refuse | word_finish | coef_finish | (pending_q & select_none);
+  assign finish = local_read | local_write | refuse | word_finish | coef_finish | (pending_q & select_none_q);
 
   // core end of the handshake
   // a transfer taken before a ring reset still completes, but without an acknowledge
@@ -180,8 +234,8 @@ module cfg_regs (
       word_req_q <= 1'b0;
       coef_req_q <= 1'b0;
     end else begin
-      word_req_q <= (word_req_q & ~word_done) | (pending_q & select_word & ~word_req_q & ~(command_read_q & bank_busy));
-      coef_req_q <= (coef_req_q & ~coef_done) | (pending_q & select_coef & ~coef_req_q & ~bank_busy);
+      word_req_q <= (word_req_q & ~word_done) | (pending_q & select_word_q & ~word_req_q & ~(command_read_q & bank_busy));
+      coef_req_q <= (coef_req_q & ~coef_done) | (pending_q & select_coef_q & ~coef_req_q & ~bank_busy);
     end
   end
 
@@ -203,11 +257,11 @@ module cfg_regs (
   logic [31:0] overflow_clear;
 
   assign status_event = {ev_stall, ev_bin_conflict, ev_epoch_ignored, ev_epoch_cut};
-  assign status_clear = (local_write & select_status) ? command_wdata_q[4:1] : 4'd0;
+  assign status_clear = (local_write & select_status_q) ? command_wdata_q[4:1] : 4'd0;
   assign underrun_event = ev_underrun ? (32'd1 << ev_underrun_user) : 32'd0;
-  assign underrun_clear = (local_write & select_underrun) ? command_wdata_q[31:0] : 32'd0;
+  assign underrun_clear = (local_write & select_underrun_q) ? command_wdata_q[31:0] : 32'd0;
   assign overflow_event = ev_overflow ? (32'd1 << ev_overflow_user) : 32'd0;
-  assign overflow_clear = (local_write & select_overflow) ? command_wdata_q[31:0] : 32'd0;
+  assign overflow_clear = (local_write & select_overflow_q) ? command_wdata_q[31:0] : 32'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,7 +270,7 @@ module cfg_regs (
       underrun_q <= '0;
       overflow_q <= '0;
     end else begin
-      if (local_write & select_ctrl) begin
+      if (local_write & select_ctrl_q) begin
         run_q <= command_wdata_q[0];
       end
       status_q <= (status_q & ~status_clear) | status_event;
@@ -228,10 +282,8 @@ module cfg_regs (
   assign ctrl_run = run_q;
 
   // loaded flags
-  logic [31:0] word_user;
-  logic        word_applied;
+  logic word_applied;
 
-  assign word_user = 32'd1 << command_addr_q[4:0];
   assign word_applied = word_finish & ~command_read_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,9 +292,9 @@ module cfg_regs (
       frequency_loaded_q <= '0;
     end else if (word_applied) begin
       if (command_addr_q[5]) begin
-        frequency_loaded_q <= frequency_loaded_q | word_user;
+        frequency_loaded_q <= frequency_loaded_q | user_q;
       end else begin
-        state_loaded_q <= state_loaded_q | word_user;
+        state_loaded_q <= state_loaded_q | user_q;
       end
     end
   end
@@ -252,7 +304,7 @@ module cfg_regs (
 
   clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (local_write & select_active),
+    .enable      (local_write & select_active_q),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -270,7 +322,7 @@ module cfg_regs (
   // seed registers
   logic [USERS-1:0] seed_write;
 
-  assign seed_write = (local_write & select_seed) ? (32'd1 << command_addr_q[4:0]) : 32'd0;
+  assign seed_write = (local_write & select_seed_q) ? user_q : 32'd0;
 
   for (genvar u = 0; u < USERS; u++) begin : g_seed
     logic        seed_clk;
@@ -299,48 +351,57 @@ module cfg_regs (
   assign seed_value = seed[seed_user];
 
   // bin map
-  assign binmap_we = local_write & select_binmap;
+  assign binmap_we = local_write & select_binmap_q;
   assign binmap_user = command_addr_q[4:0];
   assign binmap_bin = command_wdata_q[4:0];
   assign cfg_bin_user = command_addr_q[4:0];
 
   // read data
   // refused and bad-address reads return zero
+  logic [28:0] seed_rdata;
   logic [63:0] local_rdata;
   logic [63:0] reply_rdata;
   logic [1:0]  reply_result;
+  logic        reply_load;
+
+  always_comb begin
+    seed_rdata = '0;
+    for (int u = 0; u < USERS; u++) begin
+      seed_rdata = seed_rdata | (seed[u] & {29{user_q[u]}});
+    end
+  end
 
   always_comb begin
     local_rdata = '0;
-    if (select_ctrl) begin
+    if (select_ctrl_q) begin
       local_rdata[0] = run_q;
     end
-    if (select_status) begin
+    if (select_status_q) begin
       local_rdata[4:0] = {status_q, running};
     end
-    if (select_active) begin
+    if (select_active_q) begin
       local_rdata[31:0] = active_q;
     end
-    if (select_loaded) begin
+    if (select_loaded_q) begin
       local_rdata = {frequency_loaded_q, state_loaded_q};
     end
-    if (select_underrun) begin
+    if (select_underrun_q) begin
       local_rdata[31:0] = underrun_q;
     end
-    if (select_overflow) begin
+    if (select_overflow_q) begin
       local_rdata[31:0] = overflow_q;
     end
-    if (select_binmap) begin
+    if (select_binmap_q) begin
       local_rdata[4:0] = cfg_bin_value;
     end
-    if (select_seed) begin
-      local_rdata[28:0] = seed[command_addr_q[4:0]];
+    if (select_seed_q) begin
+      local_rdata[28:0] = seed_rdata;
     end
   end
 
   always_comb begin
     reply_rdata = '0;
-    if (local_read) begin
+    if (local_capture) begin
       reply_rdata = local_rdata;
     end
     if (word_finish & command_read_q) begin
@@ -356,18 +417,22 @@ module cfg_regs (
     if (refuse) begin
       reply_result = RESULT_REFUSED;
     end
-    if (select_none) begin
+    if (select_none_q) begin
       reply_result = RESULT_BAD_ADDRESS;
     end
   end
 
+  assign reply_load = local_capture | (finish & ~local_read);
+
   // held reply
   // no reset, so the ring can still take a reply whose acknowledge it saw before a core reset
+  // a register read loads it a cycle before the acknowledge, which is safe since the ring took the last
+  // reply before it raised this request
   logic reply_clk;
 
   clock_gate u_reply_gate (
     .clk         (clk),
-    .enable      (finish),
+    .enable      (reply_load),
     .test_enable (scan_en),
     .gated_clk   (reply_clk)
   );

@@ -21,6 +21,7 @@ module frame_seq (
   logic       rise_d1_q;
   logic       rise_d2_q;
   logic       running_q;
+  logic       running_seq_q;
   logic [6:0] cycle_q;
   logic       frame_start_q;
   logic       at_93_q;
@@ -62,14 +63,16 @@ module frame_seq (
   // strobe decode in cycle E
   // flush and cut must be seen in cycle E itself, so they are decoded from the pin register and
   // flops prepared a cycle ahead (at_93_q) rather than registered again
+  // running_seq_q copies running_q for this decode and the counters, which so stay off the running
+  // net that reaches every unit
   assign rise = strobe_q & ~strobe_last_q;
   assign ignored = rise & rise_d2_q;
   assign acted = rise & ~rise_d2_q;
-  assign restart = acted & run & ~(running_q & at_93_q);
-  assign stop = acted & running_q & ~run;
-  assign on_grid = acted & running_q & run & at_93_q;
+  assign restart = acted & run & ~(running_seq_q & at_93_q);
+  assign stop = acted & running_seq_q & ~run;
+  assign on_grid = acted & running_seq_q & run & at_93_q;
 
-  assign counting = running_q & ~cut;
+  assign counting = running_seq_q & ~cut;
   assign frame_end = cycle_q == 7'd95;
 
   // restart sequence
@@ -92,7 +95,7 @@ module frame_seq (
       end else if (frame_end) begin
         on_grid_q <= 1'b0;
       end
-      ev_epoch_cut_q <= restart & running_q;
+      ev_epoch_cut_q <= restart & running_seq_q;
       ev_epoch_ignored_q <= ignored;
     end
   end
@@ -101,6 +104,7 @@ module frame_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= 1'b0;
+      running_seq_q <= 1'b0;
       cycle_q <= '0;
       frame_start_q <= 1'b0;
       at_93_q <= 1'b0;
@@ -111,6 +115,7 @@ module frame_seq (
       at_93_q <= counting & (cycle_q == 7'd92);
       if (cut_d2_q) begin
         running_q <= 1'b1;
+        running_seq_q <= 1'b1;
         cycle_q <= '0;
         frame_start_q <= 1'b1;
         reload_q <= 1'b1;
@@ -118,6 +123,7 @@ module frame_seq (
         epoch_frame_q <= '0;
       end else if (counting & frame_end) begin
         running_q <= ~stop_d2_q;
+        running_seq_q <= ~stop_d2_q;
         cycle_q <= '0;
         frame_start_q <= ~stop_d2_q;
         reload_q <= on_grid_q;
@@ -129,6 +135,7 @@ module frame_seq (
         end
       end else begin
         running_q <= running_q & ~stop_d2_q;
+        running_seq_q <= running_seq_q & ~stop_d2_q;
         if (counting) begin
           cycle_q <= cycle_q + 7'd1;
         end

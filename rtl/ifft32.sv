@@ -56,16 +56,21 @@ module ifft32 (
     end
   end
 
-  // start register, decoded in the cycle before the start cycle
-  // the datapath loads from start_q alone, so the late flush reaches only the clock gate and the control
-  // flops below; the cycle counter steps by one whenever previous_q is set, which makes this exact
+  // start registers, decoded in the cycle before the start cycle
+  // the datapath loads from these alone, so the late flush reaches only the clock gate and the control
+  // flops below. the cycle counter steps by one whenever previous_q is set, which makes this exact.
+  // twiddle_start_q serves the twiddle registers; it lacks the flush term so that synthesis keeps it apart
+  // from start_q, and it differs from start_q only in cycles where the datapath clock is off.
   logic start_q;
+  logic twiddle_start_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
+      twiddle_start_q <= 1'b0;
     end else begin
       start_q <= previous_q & (cycle == START_CYCLE - 7'd1) & ~flush;
+      twiddle_start_q <= previous_q & (cycle == START_CYCLE - 7'd1);
     end
   end
 
@@ -181,6 +186,18 @@ module ifft32 (
     endcase
   endfunction
 
+  // table entry for a sample position in stage 0 or 1
+  // the product of the second half of a group is not used, so stage 1 takes the odd entries there. this
+  // keeps its digit functions as distinct as those of stage 0, where synthesis would otherwise share equal
+  // ones into single nets that each drive several multiplier rows.
+  function automatic logic [3:0] twiddle_entry(input int stage, input logic [3:0] position);
+    if (stage == 0) begin
+      twiddle_entry = position[3:0];
+    end else begin
+      twiddle_entry = {position[2:0], position[3]};
+    end
+  endfunction
+
   // radix-4 Booth digits of a coefficient, {negative, one, two} for each of the eight digits
   function automatic logic [23:0] booth_digits(input logic signed [15:0] coefficient);
     logic [16:0] bits;
@@ -192,23 +209,73 @@ module ifft32 (
     end
   endfunction
 
-  // product with four Booth digits
-  // a negative row is the inverted magnitude plus one, added as a separate bit
-  function automatic logic signed [25:0] booth_product(input logic signed [17:0] multiplicand, input logic [11:0] digits);
+  // one Booth row, the magnitude inverted for a negative digit
+  function automatic logic signed [18:0] booth_row(input logic signed [17:0] multiplicand, input logic [2:0] digit);
     logic signed [18:0] magnitude;
-    logic signed [18:0] row;
-    booth_product = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (digits[3*j]) begin
-        magnitude = 19'(multiplicand) <<< 1;
-      end else if (digits[3*j+1]) begin
-        magnitude = 19'(multiplicand);
-      end else begin
-        magnitude = '0;
-      end
-      row = magnitude ^ {19{digits[3*j+2]}};
-      booth_product = booth_product + (26'(row) <<< (2 * j)) + (26'(digits[3*j+2]) << (2 * j));
+    if (digit[0]) begin
+      magnitude = 19'(multiplicand) <<< 1;
+    end else if (digit[1]) begin
+      magnitude = 19'(multiplicand);
+    end else begin
+      magnitude = '0;
     end
+    booth_row = magnitude ^ {19{digit[2]}};
+  endfunction
+
+  // columns below bit 13 of a product with four Booth digits
+  // the plus one of a negative row sits in the two free low bits of the next row, the last one on its own
+  function automatic logic [15:0] booth_bottom(input logic signed [17:0] multiplicand, input logic [11:0] digits);
+    logic [12:0] term;
+    booth_bottom = 16'(digits[11]) << 6;
+    for (int j = 0; j < 4; j++) begin
+      term = 13'(26'(booth_row(multiplicand, digits[3*j+:3])) << (2 * j));
+      if (j > 0) begin
+        term[2*j-2] = digits[3*j-1];
+      end
+      booth_bottom = booth_bottom + 16'(term);
+    end
+  endfunction
+
+  // columns from bit 13 up of the same product, in units of 2^13
+  function automatic logic signed [13:0] booth_top(input logic signed [17:0] multiplicand, input logic [11:0] digits);
+    logic signed [25:0] term;
+    booth_top = '0;
+    for (int j = 0; j < 4; j++) begin
+      term = 26'(booth_row(multiplicand, digits[3*j+:3])) <<< (2 * j);
+      booth_top = booth_top + 14'(term >>> 13);
+    end
+  endfunction
+
+  // three addends to two
+  function automatic logic [61:0] carry_save(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    carry_save[30:0] = a ^ b ^ c;
+    carry_save[61:31] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // four addends to two, carry-save
+  function automatic logic [61:0] reduce_four(input logic [3:0][30:0] addend);
+    logic [61:0] first;
+    first = carry_save(addend[0], addend[1], addend[2]);
+    reduce_four = carry_save(first[30:0], first[61:31], addend[3]);
+  endfunction
+
+  // bits 30 to 15 of a carry-save pair plus four addends
+  // written as a carry-save tree, because synthesis turns a long sum into a chain of adders
+  function automatic logic [15:0] upper_sum(input logic [61:0] pair, input logic [3:0][30:0] addend);
+    logic [61:0] first;
+    logic [61:0] second;
+    logic [61:0] third;
+    logic [61:0] fourth;
+    // the low bits of the total only carry into bit 15
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [30:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    first = carry_save(pair[30:0], pair[61:31], addend[0]);
+    second = carry_save(addend[1], addend[2], addend[3]);
+    third = carry_save(first[30:0], first[61:31], second[30:0]);
+    fourth = carry_save(third[30:0], third[61:31], second[61:31]);
+    total = fourth[30:0] + fourth[61:31];
+    upper_sum = total[30:15];
   endfunction
 
   // stages
@@ -287,8 +354,10 @@ module ifft32 (
     if (t < 2) begin : g_general
       // twiddle product over two cycles with three multipliers
       // k1 = C (dr + di), k2 = dr (S - C) and k3 = di (C + S) give the real part k1 - k3 and the imaginary
-      // part k1 + k2. each product is registered as two Booth halves and the halves are summed to bit 30
-      // only, which is exact because the result fits 16 bits.
+      // part k1 + k2; the real multiplier takes -(C + S), so both parts are plain sums. each product is
+      // registered as two Booth halves, each half as its columns below bit 13 and its columns from bit 13
+      // up, so that no carry crosses bit 13 in the product cycle. the parts are summed to bit 30 only, which
+      // is exact because the result fits 16 bits.
       logic [3:0]         twiddle_index;
       logic signed [15:0] twiddle_c;
       logic signed [15:0] twiddle_s;
@@ -298,22 +367,34 @@ module ifft32 (
       logic signed [17:0] pair_sum_q;
       logic signed [17:0] delayed_re_wide;
       logic signed [17:0] delayed_im_wide;
-      logic signed [25:0] common_low_q;
-      logic signed [22:0] common_high_q;
-      logic signed [25:0] imag_low_q;
-      logic signed [22:0] imag_high_q;
-      logic signed [25:0] real_low_q;
-      logic signed [22:0] real_high_q;
+      logic [15:0]        common_low_bottom_q;
+      logic signed [13:0] common_low_top_q;
+      logic [15:0]        common_high_bottom_q;
+      logic [9:0]         common_high_top_q;
+      logic [15:0]        imag_low_bottom_q;
+      logic signed [13:0] imag_low_top_q;
+      logic [15:0]        imag_high_bottom_q;
+      logic [9:0]         imag_high_top_q;
+      logic [15:0]        real_low_bottom_q;
+      logic signed [13:0] real_low_top_q;
+      logic [15:0]        real_high_bottom_q;
+      logic [9:0]         real_high_top_q;
       logic               pass_q;
-      logic signed [30:0] real_full;
-      logic signed [30:0] imag_full;
+      logic [30:0]        common_parts [4];
+      logic [30:0]        imag_parts [4];
+      logic [30:0]        real_parts [4];
+      logic [61:0]        common_pair;
+      logic [15:0]        real_sum;
+      logic [15:0]        imag_sum;
 
       assign delayed_re_wide = 18'(delayed_re);
       assign delayed_im_wide = 18'(delayed_im);
 
       // twiddle digits of the next position
       // the table and the recoding sit in front of these registers, so the multipliers start from flops
-      assign twiddle_index = 4'(position_next[SPAN_LOG-1:0]) << t;
+      localparam logic [3:0] FIRST_INDEX = twiddle_entry(t, 4'(FIRST_POSITION));
+
+      assign twiddle_index = twiddle_entry(t, 4'(position_q + 1'b1));
       assign twiddle_c = twiddle_cos(twiddle_index);
       assign twiddle_s = twiddle_sin(twiddle_index);
 
@@ -321,11 +402,15 @@ module ifft32 (
         if (!rst_n) begin
           common_digits_q <= booth_digits(twiddle_cos(4'd0));
           imag_digits_q <= booth_digits(twiddle_sin(4'd0) - twiddle_cos(4'd0));
-          real_digits_q <= booth_digits(twiddle_cos(4'd0) + twiddle_sin(4'd0));
+          real_digits_q <= booth_digits(-twiddle_cos(4'd0) - twiddle_sin(4'd0));
+        end else if (twiddle_start_q) begin
+          common_digits_q <= booth_digits(twiddle_cos(FIRST_INDEX));
+          imag_digits_q <= booth_digits(twiddle_sin(FIRST_INDEX) - twiddle_cos(FIRST_INDEX));
+          real_digits_q <= booth_digits(-twiddle_cos(FIRST_INDEX) - twiddle_sin(FIRST_INDEX));
         end else begin
           common_digits_q <= booth_digits(twiddle_c);
           imag_digits_q <= booth_digits(twiddle_s - twiddle_c);
-          real_digits_q <= booth_digits(twiddle_c + twiddle_s);
+          real_digits_q <= booth_digits(-twiddle_c - twiddle_s);
         end
       end
 
@@ -338,45 +423,73 @@ module ifft32 (
         end
       end
 
-      // partial products, and the half sums through the low registers
+      // partial products, and the half sums through the low bottom registers
       always_ff @(posedge transform_clk or negedge rst_n) begin
         if (!rst_n) begin
-          common_low_q <= '0;
-          common_high_q <= '0;
-          imag_low_q <= '0;
-          imag_high_q <= '0;
-          real_low_q <= '0;
-          real_high_q <= '0;
+          common_low_bottom_q <= '0;
+          common_low_top_q <= '0;
+          common_high_bottom_q <= '0;
+          common_high_top_q <= '0;
+          imag_low_bottom_q <= '0;
+          imag_low_top_q <= '0;
+          imag_high_bottom_q <= '0;
+          imag_high_top_q <= '0;
+          real_low_bottom_q <= '0;
+          real_low_top_q <= '0;
+          real_high_bottom_q <= '0;
+          real_high_top_q <= '0;
           pass_q <= 1'b0;
         end else begin
-          common_low_q <= booth_product(pair_sum_q, common_digits_q[11:0]);
-          common_high_q <= 23'(booth_product(pair_sum_q, common_digits_q[23:12]));
-          imag_high_q <= 23'(booth_product(delayed_re_wide, imag_digits_q[23:12]));
-          real_high_q <= 23'(booth_product(delayed_im_wide, real_digits_q[23:12]));
+          common_low_bottom_q <= booth_bottom(pair_sum_q, common_digits_q[11:0]);
+          common_low_top_q <= booth_top(pair_sum_q, common_digits_q[11:0]);
+          common_high_bottom_q <= booth_bottom(pair_sum_q, common_digits_q[23:12]);
+          common_high_top_q <= 10'(booth_top(pair_sum_q, common_digits_q[23:12]));
+          imag_low_top_q <= booth_top(delayed_re_wide, imag_digits_q[11:0]);
+          imag_high_bottom_q <= booth_bottom(delayed_re_wide, imag_digits_q[23:12]);
+          imag_high_top_q <= 10'(booth_top(delayed_re_wide, imag_digits_q[23:12]));
+          real_low_top_q <= booth_top(delayed_im_wide, real_digits_q[11:0]);
+          real_high_bottom_q <= booth_bottom(delayed_im_wide, real_digits_q[23:12]);
+          real_high_top_q <= 10'(booth_top(delayed_im_wide, real_digits_q[23:12]));
           pass_q <= second_half;
-          imag_low_q <= booth_product(delayed_re_wide, imag_digits_q[11:0]);
-          real_low_q <= booth_product(delayed_im_wide, real_digits_q[11:0]);
-          // a passed half sum uses the low 16 bits only, so its sign bit drives no upper bits
           if (second_half) begin
-            imag_low_q[15:0] <= half_sum_im;
-            real_low_q[15:0] <= half_sum_re;
+            imag_low_bottom_q <= half_sum_im;
+            real_low_bottom_q <= half_sum_re;
+          end else begin
+            imag_low_bottom_q <= booth_bottom(delayed_re_wide, imag_digits_q[11:0]);
+            real_low_bottom_q <= booth_bottom(delayed_im_wide, real_digits_q[11:0]);
           end
         end
       end
 
-      assign real_full = {common_high_q, 8'd0} - {real_high_q, 8'd0} + 31'(common_low_q) - 31'(real_low_q);
-      assign imag_full = {common_high_q, 8'd0} + {imag_high_q, 8'd0} + 31'(common_low_q) + 31'(imag_low_q);
+      // product parts aligned to bit 0, the high half weighted 2^8
+      assign common_parts[0] = 31'(common_low_bottom_q);
+      assign common_parts[1] = 31'(common_low_top_q) << 13;
+      assign common_parts[2] = {7'd0, common_high_bottom_q, 8'd0};
+      assign common_parts[3] = {common_high_top_q, 21'd0};
+      assign imag_parts[0] = 31'(imag_low_bottom_q);
+      assign imag_parts[1] = 31'(imag_low_top_q) << 13;
+      assign imag_parts[2] = {7'd0, imag_high_bottom_q, 8'd0};
+      assign imag_parts[3] = {imag_high_top_q, 21'd0};
+      assign real_parts[0] = 31'(real_low_bottom_q);
+      assign real_parts[1] = 31'(real_low_top_q) << 13;
+      assign real_parts[2] = {7'd0, real_high_bottom_q, 8'd0};
+      assign real_parts[3] = {real_high_top_q, 21'd0};
+
+      // sums, bits 30 to 15, sharing the reduced common parts
+      assign common_pair = reduce_four({common_parts[3], common_parts[2], common_parts[1], common_parts[0]});
+      assign real_sum = upper_sum(common_pair, {real_parts[3], real_parts[2], real_parts[1], real_parts[0]});
+      assign imag_sum = upper_sum(common_pair, {imag_parts[3], imag_parts[2], imag_parts[1], imag_parts[0]});
 
       always_ff @(posedge transform_clk or negedge rst_n) begin
         if (!rst_n) begin
           result_re_q <= '0;
           result_im_q <= '0;
         end else if (pass_q) begin
-          result_re_q <= 16'(real_low_q);
-          result_im_q <= 16'(imag_low_q);
+          result_re_q <= real_low_bottom_q;
+          result_im_q <= imag_low_bottom_q;
         end else begin
-          result_re_q <= 16'(real_full >>> 15);
-          result_im_q <= 16'(imag_full >>> 15);
+          result_re_q <= real_sum;
+          result_im_q <= imag_sum;
         end
       end
     end else if (t == 2) begin : g_diagonal

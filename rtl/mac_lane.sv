@@ -19,21 +19,18 @@ module mac_lane (
   logic [DIGITS-1:0]  digit_negative;
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
-  logic [DIGITS-1:0]  one_i;
-  logic [DIGITS-1:0]  two_i;
-  logic [DIGITS-1:0]  negative_i;
-  logic [DIGITS-1:0]  one_q_n;
-  logic [DIGITS-1:0]  two_q_n;
-  logic [DIGITS-1:0]  negative_q_n;
-  logic [11:0]        negative_bits_i;
-  logic [11:0]        negative_bits_q;
-  logic signed [27:0] sum_i;
-  logic signed [27:0] sum_q;
-  logic signed [27:0] product_i;
-  logic signed [27:0] product_q;
+  logic [DIGITS-1:0]  one;
+  logic [DIGITS-1:0]  two;
+  logic [DIGITS-1:0]  negative;
+  logic [1:0][30:0]   partial_i;
+  logic [1:0][30:0]   partial_q;
+  logic [30:0]        product_sum_i;
+  logic [30:0]        product_carry_i;
+  logic [30:0]        product_sum_q;
+  logic [30:0]        product_carry_q;
   logic               group_first;
-  logic signed [30:0] next_acc_i;
-  logic signed [30:0] next_acc_q;
+  logic [30:0]        next_acc_i;
+  logic [30:0]        next_acc_q;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -43,8 +40,8 @@ module mac_lane (
   );
 
   // radix-4 booth digits of the tap
-  // the tap is recoded before its register, so that each digit selects a whole partial product and the
-  // multipliers sum six rows instead of twelve
+  // the tap is recoded before its register, so that each digit selects a whole row and the product
+  // has six rows instead of twelve
   assign tap_ext = {tap, 1'b0};
 
   always_comb begin
@@ -55,14 +52,25 @@ module mac_lane (
     end
   end
 
-  // partial products
-  // a negative row is the inverted selection, and the missing ones enter together as one more operand
-  function automatic logic signed [27:0] booth_sum(logic signed [15:0] x, logic [DIGITS-1:0] row_one,
-                                                    logic [DIGITS-1:0] row_two, logic [DIGITS-1:0] row_negative,
-                                                    logic [11:0] negative_bits);
+  // carry-save product
+  // the rows are reduced to a sum and a carry word, and the accumulator adds both, so the product
+  // stage has no carry chain; the words are 31 bits wide, so that they add up modulo the
+  // accumulator width
+  function automatic logic [1:0][30:0] compress(logic [30:0] a, logic [30:0] b, logic [30:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // a negative row is the inverted selection, and the missing ones enter together as one more row
+  function automatic logic [1:0][30:0] booth_product(logic signed [15:0] x, logic [DIGITS-1:0] row_one,
+                                                      logic [DIGITS-1:0] row_two, logic [DIGITS-1:0] row_negative);
     logic signed [16:0] selected;
-    logic signed [27:0] sum;
-    sum = 28'(negative_bits);
+    logic [30:0]        rows [DIGITS+1];
+    logic [1:0][30:0]   first_half;
+    logic [1:0][30:0]   second_half;
+    logic [1:0][30:0]   third;
+    logic [1:0][30:0]   fourth;
+    rows[DIGITS] = '0;
     for (int k = 0; k < DIGITS; k++) begin
       selected = '0;
       if (row_one[k]) begin
@@ -72,58 +80,50 @@ module mac_lane (
         selected = {x, 1'b0};
       end
       selected = selected ^ {17{row_negative[k]}};
-      sum = sum + (28'(selected) <<< (2 * k));
+      rows[k] = 31'(selected) << (2 * k);
+      rows[DIGITS][2*k] = row_negative[k];
     end
-    return sum;
+    first_half = compress(rows[0], rows[1], rows[2]);
+    second_half = compress(rows[3], rows[4], rows[5]);
+    third = compress(first_half[0], first_half[1], second_half[0]);
+    fourth = compress(third[0], third[1], second_half[1]);
+    return compress(fourth[0], fourth[1], rows[DIGITS]);
   endfunction
 
-  always_comb begin
-    for (int k = 0; k < DIGITS; k++) begin
-      negative_bits_i[2*k] = negative_i[k];
-      negative_bits_i[2*k+1] = 1'b0;
-      negative_bits_q[2*k] = ~negative_q_n[k];
-      negative_bits_q[2*k+1] = 1'b0;
-    end
-  end
-
-  assign sum_i = booth_sum(x_i, one_i, two_i, negative_i, negative_bits_i);
-  assign sum_q = booth_sum(x_q, ~one_q_n, ~two_q_n, ~negative_q_n, negative_bits_q);
+  assign partial_i = booth_product(x_i, one, two, negative);
+  assign partial_q = booth_product(x_q, one, two, negative);
 
   // a group of six taps starts from its first product
-  // the choice follows the adder, so the group flag's fanout stays off the carry chain
-  assign next_acc_i = group_first ? 31'(product_i) : acc_i + 31'(product_i);
-  assign next_acc_q = group_first ? 31'(product_q) : acc_q + 31'(product_q);
+  // the choice follows the adders, so the group flag's fanout stays off the carry chain
+  assign next_acc_i = group_first ? product_sum_i + product_carry_i : acc_i + product_sum_i + product_carry_i;
+  assign next_acc_q = group_first ? product_sum_q + product_carry_q : acc_q + product_sum_q + product_carry_q;
 
   // operands, digits, products, accumulators
-  // each multiplier has its own digit registers to halve their fanout, and the q copies are held
-  // inverted because synthesis merges equal registers
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_i <= '0;
       x_q <= '0;
-      one_i <= '0;
-      two_i <= '0;
-      negative_i <= '0;
-      one_q_n <= '1;
-      two_q_n <= '1;
-      negative_q_n <= '1;
+      one <= '0;
+      two <= '0;
+      negative <= '0;
       group_first <= 1'b0;
-      product_i <= '0;
-      product_q <= '0;
+      product_sum_i <= '0;
+      product_carry_i <= '0;
+      product_sum_q <= '0;
+      product_carry_q <= '0;
       acc_i <= '0;
       acc_q <= '0;
     end else begin
       x_i <= sample[31:16];
       x_q <= sample[15:0];
-      one_i <= digit_one;
-      two_i <= digit_two;
-      negative_i <= digit_negative;
-      one_q_n <= ~digit_one;
-      two_q_n <= ~digit_two;
-      negative_q_n <= ~digit_negative;
+      one <= digit_one;
+      two <= digit_two;
+      negative <= digit_negative;
       group_first <= first;
-      product_i <= sum_i;
-      product_q <= sum_q;
+      product_sum_i <= partial_i[0];
+      product_carry_i <= partial_i[1];
+      product_sum_q <= partial_q[0];
+      product_carry_q <= partial_q[1];
       acc_i <= next_acc_i;
       acc_q <= next_acc_q;
     end

@@ -46,9 +46,20 @@ module spreader (
 );
 
   logic [4:0]  user_q;
+  logic [4:0]  seed_user_q;
+  logic [4:0]  lookup_user_q;
+  logic [4:0]  head_user_q;
   logic [1:0]  phase_q;
   logic        flush_d1_q;
   logic        flush_d2_q;
+  logic        slot_read_q;
+  logic        slot_update_q;
+  logic        slot_pop_q;
+  logic        slot_write_q;
+  logic        idle_q;
+  logic        lead_in_q;
+  logic        active_ahead_q;
+  logic        reload_phase_q;
   logic [23:0] frequency_q;
   logic [7:0]  doppler_q;
   logic [13:0] gain_q;
@@ -75,9 +86,9 @@ module spreader (
   logic        at_read;
   logic        at_update;
   logic        at_write;
-  logic        quiet;
-  logic        slot_ok;
-  logic        lead_in;
+  logic        running_next;
+  logic        slot_next;
+  logic        write_next;
   logic        active_bit;
   logic        transmit;
   logic        armed;
@@ -89,6 +100,7 @@ module spreader (
   logic        state_read;
   logic        freq_access;
   logic        write_back;
+  logic        write_update;
   logic        mem_en;
   logic        mem_we;
   logic [5:0]  mem_addr;
@@ -110,6 +122,7 @@ module spreader (
   logic        word_last;
   logic        underrun;
   logic        send;
+  logic        chip_on;
   logic        data_i;
   logic        data_q;
   logic [14:0] gain_pos;
@@ -120,9 +133,14 @@ module spreader (
   // slot position
   // a start, cut or stop sets cycle E+1 to slot 31 update, so E+2 requests the state(0) read and
   // E+3 is slot 0 of frame 0
+  // the user counter has a copy for each lookup port and one a user ahead for the head request,
+  // so that the wide lookups do not load the counter of the slot logic
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       user_q <= '0;
+      seed_user_q <= '0;
+      lookup_user_q <= '0;
+      head_user_q <= 5'd1;
       phase_q <= '0;
       flush_d1_q <= 1'b0;
       flush_d2_q <= 1'b0;
@@ -131,9 +149,15 @@ module spreader (
       flush_d2_q <= flush_d1_q;
       if (flush) begin
         user_q <= 5'd31;
+        seed_user_q <= 5'd31;
+        lookup_user_q <= 5'd31;
+        head_user_q <= 5'd0;
         phase_q <= 2'd1;
       end else if (at_write) begin
-        user_q <= next_user;
+        user_q <= user_q + 5'd1;
+        seed_user_q <= seed_user_q + 5'd1;
+        lookup_user_q <= lookup_user_q + 5'd1;
+        head_user_q <= head_user_q + 5'd1;
         phase_q <= 2'd0;
       end else begin
         phase_q <= phase_q + 2'd1;
@@ -146,20 +170,52 @@ module spreader (
   assign at_update = phase_q == 2'd1;
   assign at_write = phase_q == 2'd2;
 
+  // slot terms a cycle ahead
   // slots whose state read came before E complete, and nothing new starts in E to E+2
-  assign quiet = flush_d1_q | flush_d2_q;
-  assign slot_ok = running & ~quiet;
-  assign lead_in = flush_d1_q & cut;
+  // running changes only at E+3, after lead in E+2 of a start or flush in E of a stop, so its next
+  // value and the slot terms are known here and registered
+  assign running_next = lead | (running & ~flush_d2_q);
+  assign slot_next = running_next & ~flush & ~flush_d1_q;
+  assign write_next = slot_next & at_update;
 
-  assign active_bit = active[user_q];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_read_q <= 1'b0;
+      slot_update_q <= 1'b0;
+      slot_pop_q <= 1'b0;
+      slot_write_q <= 1'b0;
+      idle_q <= 1'b1;
+      lead_in_q <= 1'b0;
+    end else begin
+      slot_read_q <= slot_next & at_write;
+      slot_update_q <= slot_next & at_read;
+      slot_pop_q <= slot_next & at_read & ~reload;
+      slot_write_q <= write_next;
+      idle_q <= ~running_next & ~flush & ~flush_d1_q;
+      lead_in_q <= flush & cut;
+    end
+  end
+
+  // activity of the next user, taken in the write cycle of this slot
+  // active changes only as frame cycle 1 begins, so user 0, whose update falls in that cycle, reads
+  // its bit directly
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_ahead_q <= 1'b0;
+    end else if (at_write) begin
+      active_ahead_q <= active[next_user];
+    end
+  end
+
+  assign active_bit = (user_q == 5'd0) ? active[0] : active_ahead_q;
   assign transmit = active_bit & enable_q;
 
   // ring word requests
   assign armed = word_req & ~taken_q & (armed_q | frame_start);
   assign ring_write = armed & word_write;
-  assign match_state = at_update & slot_ok & ring_write & (word_addr == {1'b0, user_q});
-  assign match_freq = at_read & slot_ok & ~flush & ring_write & (word_addr == {1'b1, next_user});
-  assign stopped_access = word_req & ~taken_q & ~running & ~quiet;
+  assign match_state = slot_update_q & ring_write & (word_addr == {1'b0, user_q});
+  assign match_freq = slot_read_q & ~flush & ring_write & (word_addr == {1'b1, next_user});
+  assign stopped_access = word_req & ~taken_q & idle_q;
   assign ring_data = match_state | match_freq | stopped_access;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,9 +236,10 @@ module spreader (
   assign word_rdata = state_word;
 
   // state memory port
-  assign state_read = at_write & (slot_ok | lead);
-  assign freq_access = (at_read & slot_ok) | lead_in;
-  assign write_back = at_update & slot_ok & (active_bit | match_state);
+  assign state_read = slot_write_q | lead;
+  assign freq_access = slot_read_q | lead_in_q;
+  assign write_back = slot_update_q & (active_bit | match_state);
+  assign write_update = slot_update_q & ~match_state;
 
   assign mem_en = state_read | freq_access | write_back | stopped_access;
   assign mem_we = write_back | match_freq | (stopped_access & word_write);
@@ -190,14 +247,15 @@ module spreader (
   always_comb begin
     if (stopped_access) begin
       mem_addr = word_addr;
-    end else if (at_update & ~lead_in) begin
+    end else if (at_update & ~lead_in_q) begin
       mem_addr = {1'b0, user_q};
     end else begin
       mem_addr = {freq_access, next_user};
     end
   end
 
-  assign mem_wdata = ring_data ? word_wdata : {phase_new, symbol_new, chip_new, code_i_new, code_q_new};
+  // the data select is ready early, as every write outside a slot update carries ring data
+  assign mem_wdata = write_update ? {phase_new, symbol_new, chip_new, code_i_new, code_q_new} : word_wdata;
 
   mem_1p #(
     .WORDS (64),
@@ -249,7 +307,17 @@ module spreader (
 
   // state update
   // this is the one-cycle path from the state read register to the macro data input
-  assign phase_old = state_word[63:40] & {24{~reload}};
+  // the phase operand takes reload from a local copy, which lags reload by a cycle; reload changes
+  // only at the edge into frame cycle 0, a slot read, so the copy is equal in every update cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_phase_q <= 1'b0;
+    end else begin
+      reload_phase_q <= reload;
+    end
+  end
+
+  assign phase_old = state_word[63:40] & {24{~reload_phase_q}};
   assign symbol_old = state_word[39:36] & {4{~reload}};
   assign chip_old = state_word[35:29] & {7{~reload}};
   assign code_i_old = reload ? seed_value[28:14] : state_word[28:14];
@@ -260,7 +328,9 @@ module spreader (
   assign code_q_new = {code_q_old[12:0], code_q_old[13] ^ code_q_old[12] ^ code_q_old[11] ^ code_q_old[1]};
 
   assign chip_last = chip_old == chip_end_q;
-  assign word_last = chip_last & (symbol_old == 4'd15);
+  // a reloaded slot starts at symbol 0 and so never pops; slot_pop_q takes reload with the slot term
+  // a cycle early, which is exact for the same reason as reload_phase_q
+  assign word_last = (state_word[35:29] == chip_end_q) & (state_word[39:36] == 4'd15);
   assign underrun = transmit & ~head_valid;
 
   always_comb begin
@@ -279,15 +349,17 @@ module spreader (
     end
   end
 
-  assign pop = at_update & slot_ok & transmit & head_valid & word_last;
+  assign pop = slot_pop_q & transmit & head_valid & word_last;
   assign pop_user = user_q;
 
   // chip mapping
-  assign send = at_update & slot_ok & ~flush & transmit;
-  assign data_i = head_word[{symbol_old, 1'b0}];
-  assign data_q = head_word[{symbol_old, 1'b1}];
-  assign gain_pos = {1'b0, gain_q};
-  assign gain_neg = -gain_pos;
+  // the sign, which waits for the seed lookup, selects last between gains already gated
+  assign send = slot_update_q & ~flush & transmit;
+  assign data_i = reload ? head_word[0] : head_word[{state_word[39:36], 1'b0}];
+  assign data_q = reload ? head_word[1] : head_word[{state_word[39:36], 1'b1}];
+  assign chip_on = send & head_valid;
+  assign gain_pos = chip_on ? {1'b0, gain_q} : '0;
+  assign gain_neg = chip_on ? -{1'b0, gain_q} : '0;
   assign chip_i = (data_i ^ code_i_old[14]) ? gain_neg : gain_pos;
   assign chip_q = (data_q ^ code_q_old[13]) ? gain_neg : gain_pos;
 
@@ -303,8 +375,8 @@ module spreader (
       samp_bin_q <= '0;
     end else begin
       samp_valid_q <= send;
-      samp_i_q <= (send & head_valid) ? chip_i : '0;
-      samp_q_q <= (send & head_valid) ? chip_q : '0;
+      samp_i_q <= chip_i;
+      samp_q_q <= chip_q;
       samp_phase_q <= send ? phase_old[23:8] : '0;
       samp_doppler_q <= send ? doppler_q : '0;
       samp_bin_q <= send ? lookup_bin : '0;
@@ -320,18 +392,19 @@ module spreader (
   assign samp_frame = frame;
   assign samp_epoch_frame = epoch_frame;
 
-  assign seed_user = user_q;
-  assign lookup_user = user_q;
+  assign seed_user = seed_user_q;
+  assign lookup_user = lookup_user_q;
 
   // head word request for the next slot
-  assign head_req = state_read;
-  assign head_user = next_user;
+  // it is made a cycle before the state read request, so that sym_in can register the buffer read
+  assign head_req = write_next | lead_in_q;
+  assign head_user = head_user_q;
 
   // enable as last used
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_seen_q <= '0;
-    end else if (at_update & slot_ok & active_bit) begin
+    end else if (slot_update_q & active_bit) begin
       enable_seen_q[user_q] <= enable_q;
     end
   end
@@ -344,7 +417,7 @@ module spreader (
       ev_underrun_q <= 1'b0;
       ev_underrun_user_q <= '0;
     end else begin
-      ev_underrun_q <= at_update & slot_ok & underrun;
+      ev_underrun_q <= slot_update_q & underrun;
       ev_underrun_user_q <= user_q;
     end
   end

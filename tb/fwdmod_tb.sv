@@ -331,6 +331,7 @@ module fwdmod_tb;
   logic [31:0] last_output = '0;
   bit          allow_stall = 1'b0;
   bit          expect_zero_output = 1'b0;
+  string       zero_output_rule = "with no transmitting user, expected zero (design plan, Bin buffer and IFFT: unwritten bins read as zero)";
   bit          case_counting = 1'b0;
   bit          case_checking = 1'b0;
   int          case_index = 0;
@@ -386,7 +387,7 @@ module fwdmod_tb;
       sample_log.push_back({out_i, out_q});
       sample_cycle_log.push_back(core_cycle);
       if (expect_zero_output && {out_i, out_q} != 32'h0) begin
-        fail($sformatf("sample %h with no transmitting user, expected zero (design plan, Bin buffer and IFFT: unwritten bins read as zero)", {out_i, out_q}));
+        fail($sformatf("sample %h %s", {out_i, out_q}, zero_output_rule));
       end
       if (case_counting) begin
         compare_case_sample({out_i, out_q});
@@ -1184,6 +1185,68 @@ module fwdmod_tb;
     check_read("status after stop", ADDR_STATUS, 64'h0);
   endtask
 
+  // in test mode with scan_en low the ring domain runs on clk_core and its reset is not synchronized,
+  // so each byte leaves one clk_core cycle after the edge that sampled it
+  task automatic test_mode_ring();
+    logic [9:0] expected [$];
+    logic [9:0] entry;
+    logic [7:0] hop;
+    logic [31:0] noise;
+    int position;
+    int mismatches;
+    checking = 1'b0;
+    @(negedge clk_core);
+    ring_in_valid = 1'b0;
+    ring_in_first = 1'b0;
+    ring_in_data = 8'h00;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(RESET_MIN_NS);
+    test_mode = 1'b1;
+    #(RESET_MIN_NS);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+
+    // loose bytes, a packet for another node with gaps, loose bytes again
+    mismatches = 0;
+    position = 12;
+    hop = 8'(random_range(1, 255));
+    for (int i = 0; i < 120; i++) begin
+      if (expected.size() >= 2) begin
+        entry = expected.pop_front();
+        if ({ring_out_valid, ring_out_first, ring_out_data} !== entry) begin
+          mismatches++;
+        end
+      end
+      noise = random32();
+      ring_in_valid = noise[9];
+      ring_in_first = 1'b0;
+      ring_in_data = noise[7:0];
+      if (i == 40) begin
+        ring_in_valid = 1'b1;
+        ring_in_first = 1'b1;
+        ring_in_data = hop;
+        position = 0;
+      end else if (ring_in_valid && position < 12) begin
+        position++;
+      end
+      if (!ring_in_valid) begin
+        expected.push_back(10'h000);
+      end else if (ring_in_first) begin
+        expected.push_back({2'b11, (hop == 8'hff) ? 8'hff : hop - 8'h01});
+      end else begin
+        expected.push_back({2'b10, ring_in_data});
+      end
+      @(negedge clk_core);
+    end
+    if (mismatches != 0 || position != 12) begin
+      fail($sformatf("test mode: ring outputs differ from the byte sampled one clk_core edge earlier in %0d of 118 cycles (design plan, Clocks, resets and modes: the ring domain runs on clk_core)",
+                     mismatches));
+    end
+    ring_drive_idle();
+  endtask
+
   // symbol input: discards, stalls, underrun bits
   task automatic test_fifo();
     int empties [24] = '{0, 1, 2, 3, 4, 5, 6, 10, 11, 13, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28};
@@ -1287,6 +1350,35 @@ module fwdmod_tb;
     end
     sym_drain();
     check_read("no underrun with a full FIFO", ADDR_UNDERRUN, 64'h0);
+
+    // stopped with both FIFOs full, disabled user 12 discards and enabled user 14 waits
+    stop_bank();
+    ring_write_checked("overflow clear", ADDR_OVERFLOW, 64'hffff_ffff);
+    check_read("overflow cleared while stopped", ADDR_OVERFLOW, 64'h0);
+    take = sym_taken;
+    sym_push(12, random32());
+    core_wait(12);
+    if (sym_taken != take + 1 || sym_ready !== 1'b1) begin
+      fail("stopped: a word for the full FIFO of active, disabled user 12 held up the bus (interface, Symbol input)");
+    end
+    sym_push(14, random32());
+    core_wait(2 * FRAME);
+    if (sym_taken != take + 2 || sym_ready !== 1'b0) begin
+      fail("stopped: a word for the full FIFO of active, enabled user 14 did not wait with sym_ready low (interface, Symbol input)");
+    end
+    check_read("stopped: overflow of disabled user 12 alone", ADDR_OVERFLOW, 64'h1000);
+    ring_read(ADDR_STATUS, value, result);
+    if (result != RESULT_DONE || value[STATUS_FIFO_STALL] !== 1'b1) begin
+      fail($sformatf("stopped: status %h (%s) with a word waiting, expected fifo_stall (bit 4) set (interface, Symbol input)", value, result_name(result)));
+    end
+    start_bank(strobe);
+    while (sym_ready !== 1'b1 && core_cycle < model_t0 + 18 * FRAME) begin
+      @(negedge clk_core);
+    end
+    if (sym_ready !== 1'b1) begin
+      fail("the word that waited while stopped was not stored after the restart, although user 14 pops every 16 frames (interface, Symbol input)");
+    end
+    sym_drain();
 
     // the waiting word was stored, so the FIFO is full again and one more word waits
     take = sym_taken;
@@ -1562,13 +1654,47 @@ module fwdmod_tb;
     end
     stop_bank();
 
-    // no user transmitting
+    // user 9 runs for 26 frames, so the next run's early output frames read the slot written last
+    // as a frame from before their start
+    ring_write(ADDR_ACTIVE, 64'h200);
+    expect_result("user 9 alone", RESULT_DONE);
+    start = sample_log.size();
+    start_bank(strobe);
+    wait_core_cycle(model_t0 + 26 * FRAME);
+    nonzero = 0;
+    for (int i = start; i < sample_log.size(); i++) begin
+      if (sample_log[i] != 32'h0) nonzero++;
+    end
+    if (nonzero == 0) begin
+      fail("user 9 alone gives an all-zero output, so the history check below proves nothing");
+    end
+    stop_bank();
+
+    // no user transmitting, so the history left by the run before must read as zero
     ring_write(ADDR_ACTIVE, 64'h0);
     expect_result("all users inactive", RESULT_DONE);
     expect_zero_output = 1'b1;
+    zero_output_rule = "with no transmitting user after a run with user 9, expected zero (design plan, History and synthesis filter: a slot not written since the last start reads as zero)";
     start_bank(strobe);
-    wait_core_cycle(model_t0 + FIRST_OUTPUT + 6 * FRAME);
+    wait_core_cycle(model_t0 + FIRST_OUTPUT + 24 * FRAME);
     stop_bank();
+
+    // after a core reset the memory still holds the taps, but only words written since then count
+    pulse_core_reset(RESET_MIN_NS);
+    wait_core_up();
+    ring_write(ADDR_COEF + 16'd0, 64'h0);
+    ring_write(ADDR_COEF + 16'd95, 64'h0);
+    ring_write(ADDR_COEF + 16'd200, random64());
+    load_user(9, frequency_word(24'hf3a000, 8'hfd, 14'd12000, 3'd7, 1'b1), 29'h1357_9bdf);
+    sym_push(9, random32());
+    sym_drain();
+    ring_write(ADDR_ACTIVE, 64'h200);
+    check_read("user 9 active after the core reset", ADDR_ACTIVE, 64'h200);
+    zero_output_rule = "with no coefficient word written since core reset except zeros, expected zero (design plan, Configuration while running: unwritten coefficient words read as zero)";
+    start_bank(strobe);
+    wait_core_cycle(model_t0 + FIRST_OUTPUT + 24 * FRAME);
+    stop_bank();
+    expect_zero_output = 1'b0;
   endtask
 
   // resets alone and together, in mid-traffic and at the minimum length
@@ -1847,6 +1973,12 @@ module fwdmod_tb;
       fail($sformatf("%s %0.1f ns after byte 11: the last transfer is reported as %s (read flag %0d), expected a done or aborted write (design plan, Clocks, resets and modes)",
                      name, offset_ns, result_name(reply.status[5:4]), reply.status[3]));
     end
+    // a core reset within 30 ns after byte 11 meets the request before the core can have acknowledged it
+    if (kind == 0 && packet.byte11_time != 0.0 && reset_time > packet.byte11_time + 2.0 && reset_time < packet.byte11_time + 30.0
+        && reply.status[5:4] != RESULT_ABORTED) begin
+      fail($sformatf("core reset %0.1f ns after byte 11, with the request up: the last transfer is reported as %s, expected aborted (design plan, Clocks, resets and modes)",
+                     reset_time - packet.byte11_time, result_name(reply.status[5:4])));
+    end
     reported_done = (kind == 0 && reply.status[5:4] == RESULT_DONE);
     ring_transfer(1'b1, ADDR_CTRL, 64'h0, reply);
     value = reply.data;
@@ -2085,6 +2217,7 @@ module fwdmod_tb;
       "ring": begin
         power_on(1'b1);
         test_ring();
+        test_mode_ring();
       end
       "fifo": begin
         power_on(1'b1);

@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one flow run of the IHP build, from synthesis to the stage named.
+Slack is setup at the slow corner (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty, from the
+flow's report of that stage (ideal clocks before the tree).
+Hold is not judged before the clock tree.
+Area is the standard-cell area, and utilization counts macros over the core area.
+
+========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
+Run       RTL          Stage        WNS (ns)   TNS (ns)   Hold     Over- DRC          Area      Placed  Utilization
+                                                                   flow  count        (mm2)     cells
+========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
+place_1   6f6b4c7      placement    -3.82      -577       not run  --    not routed   0.854     54,031  54%
+place_2   see record   placement    -1.33      -23.7      not run  --    not routed   0.890     53,808  54%
+========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
+
+Records: place_1.rst, place_2.rst.

@@ -1,0 +1,38 @@
+read_db $::env(LAYOUT_ODB)
+set block [ord::get_db_block]
+set out [open $::env(LAYOUT_DUMP) w]
+
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set core [$block getCoreArea]
+puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+
+# cells and macros
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set kind cell
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+  }
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $out "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+# signal pins
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    set box [$pin getBBox]
+    puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $out
