@@ -146,6 +146,8 @@ An accepted packet is issued to the core after byte 11.
 For a read packet that this node takes, bytes 4 to 11 are replaced by the read data of the last
 completed read (zero after ring reset).
 So a read returns its data with the next read packet.
+The status and read data returned are those of the last transfer completed before byte 1 passed,
+so that one packet never mixes two transfers.
 The result and read data of a transfer are those of the core at the time it applies the access.
 
 Registers
@@ -199,7 +201,7 @@ bin written by no user                      zero (written-bin mask)
 symbol word and full FIFO                   see Symbol input
 epoch on the frame grid                     timing unchanged, codes reloaded from seeds
 epoch off the grid                          frame cut, restart as a start, ``epoch_cut``
-epochs closer than three cycles             the later one ignored, ``epoch_ignored``
+strobe within two cycles of another         ignored, ``epoch_ignored``
 epochs closer than a frame, otherwise       each handled as off grid
 epoch during core reset                     not seen
 epoch just after core reset                 no effect, since the run bit is 0

@@ -140,9 +140,11 @@ frequency word *F* and the head word *D* of the user's FIFO:
 #. The chip count steps.
    When it reaches 2\ :sup:`sf_log2` - 1 it returns to 0 and the symbol index steps.
    When symbol 15 ends, the head word is popped from the FIFO and the next word starts at symbol 0.
-#. Underrun: if symbol and chip are both 0 and the FIFO is empty, the sample is zero, symbol and
-   chip stay at 0, and the user's underrun bit is set.
+#. Underrun: if the FIFO is empty when the slot needs its head word, the sample is zero, symbol
+   and chip return to 0, and the user's underrun bit is set.
    The codes and phase still step.
+   Since a word is popped only when its last symbol ends, this happens at symbol 0, chip 0,
+   unless a ring write of the state word has set another position.
 #. A user whose enable bit is 0 steps its codes and phase, keeps its symbol position, pops nothing
    and writes nothing to the bin buffer.
 #. An inactive user (active flag 0) is skipped.
@@ -264,8 +266,8 @@ running, run bit 0                   stop: downstream units cleared, frames stop
 running, run bit 1, c = 93           on grid: frame timing unchanged, the next frame (at *E* + 3)
                                      is a reload frame and the epoch frame index returns to 0
 running, run bit 1, c /= 93          off grid: the frame is cut, ``epoch_cut`` is set, *T0* = *E* + 3
-during cycles E' to E' + 2 of        ignored, ``epoch_ignored`` is set
-an earlier strobe
+within two cycles after an           ignored, ``epoch_ignored`` is set
+earlier strobe, ignored or not
 ==================================== ==========================================================
 
 A start, a cut and a stop clear, at edge *E* + 1, every unit after the spreader: rotator contents,

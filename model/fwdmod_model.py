@@ -385,6 +385,8 @@ class Modulator:
 
     def epoch(self, cycle):
         if self.last_strobe is not None and cycle - self.last_strobe <= STROBE_HOLDOFF:
+            # an ignored strobe opens a window of its own
+            self.last_strobe = cycle
             self.status |= STATUS_EPOCH_IGNORED
             self.epoch_log.append((cycle, "ignored", None))
             return "ignored"
@@ -515,7 +517,7 @@ class Modulator:
 
         # emptiness is judged one cycle before the state read
         check_cycle = frame_start + 3 * user - 1
-        if symbol == 0 and chip == 0 and not self._head_present(user, check_cycle):
+        if not self._head_present(user, check_cycle):
             self.underrun |= 1 << user
             self.underrun_log.append((self.segment, frame, user))
             sample = cordic(0, 0, angle)

@@ -188,11 +188,11 @@ module ifft32 (
 
   // table entry for a sample position in stage 0 or 1
   // the product of the second half of a group is not used, so stage 1 takes the odd entries there. this
-  // keeps its digit functions as distinct as those of stage 0, where synthesis would otherwise share equal
-  // ones into single nets that each drive several multiplier rows.
+  // keeps its digit functions as distinct as those of stage 0; synthesis merges equal digit registers, and
+  // a merged one drives several multiplier rows.
   function automatic logic [3:0] twiddle_entry(input int stage, input logic [3:0] position);
     if (stage == 0) begin
-      twiddle_entry = position[3:0];
+      twiddle_entry = position;
     end else begin
       twiddle_entry = {position[2:0], position[3]};
     end

@@ -122,6 +122,7 @@ module spreader (
   logic        word_last;
   logic        underrun;
   logic        send;
+  logic        slot_sends;
   logic        chip_on;
   logic        data_i;
   logic        data_q;
@@ -354,17 +355,19 @@ module spreader (
 
   // chip mapping
   // the sign, which waits for the seed lookup, selects last between gains already gated
-  assign send = slot_update_q & ~flush & transmit;
+  // the flush of a cut reaches only the valid flag, since it arrives late in cycle E
+  assign slot_sends = slot_update_q & transmit;
+  assign send = slot_sends & ~flush;
   assign data_i = reload ? head_word[0] : head_word[{state_word[39:36], 1'b0}];
   assign data_q = reload ? head_word[1] : head_word[{state_word[39:36], 1'b1}];
-  assign chip_on = send & head_valid;
+  assign chip_on = slot_sends & head_valid;
   assign gain_pos = chip_on ? {1'b0, gain_q} : '0;
   assign gain_neg = chip_on ? -{1'b0, gain_q} : '0;
   assign chip_i = (data_i ^ code_i_old[14]) ? gain_neg : gain_pos;
   assign chip_q = (data_q ^ code_q_old[13]) ? gain_neg : gain_pos;
 
   // sample registers
-  // they load zero outside a sent sample, so no unwritten memory word reaches the rotator
+  // they load zero outside a sending slot, so no unwritten memory word reaches the rotator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       samp_valid_q <= 1'b0;
@@ -377,9 +380,9 @@ module spreader (
       samp_valid_q <= send;
       samp_i_q <= chip_i;
       samp_q_q <= chip_q;
-      samp_phase_q <= send ? phase_old[23:8] : '0;
-      samp_doppler_q <= send ? doppler_q : '0;
-      samp_bin_q <= send ? lookup_bin : '0;
+      samp_phase_q <= slot_sends ? phase_old[23:8] : '0;
+      samp_doppler_q <= slot_sends ? doppler_q : '0;
+      samp_bin_q <= slot_sends ? lookup_bin : '0;
     end
   end
 

@@ -36,12 +36,13 @@ set text [read $handle]
 close $handle
 regsub -all {/\*.*?\*/} $text {} text
 regsub -all {//[^\n]*} $text {} text
+regsub -all {\(\*.*?\*\)} $text {} text
 
 set module ""
 set modules {}
 foreach statement [split $text ";"] {
   set statement [string trim $statement]
-  if {[regexp {\mmodule\s+([A-Za-z_][A-Za-z0-9_$]*)} $statement -> name]} {
+  if {[regexp {\mmodule\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)} $statement -> name]} {
     set module $name
     lappend modules $module
     set instances($module) {}
@@ -51,7 +52,7 @@ foreach statement [split $text ";"] {
     continue
   }
   regsub {^endmodule\s*} $statement {} statement
-  if {[regexp {^([A-Za-z_][A-Za-z0-9_$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*(?:\[[^\]]*\]\s*)?\(} $statement -> type instance]} {
+  if {[regexp {^(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*(?:\[[^\]]*\]\s*)?\(} $statement -> type instance]} {
     if {$type ni {assign wire input output inout reg}} {
       lappend instances($module) $type
     }

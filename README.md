@@ -1,24 +1,29 @@
 # fwdmod: 32-user forward-link modulator on IHP SG13G2
 
 `fwdmod` spreads, rotates and channelizes 32 users of a spread-spectrum forward link into one
-composite baseband stream: each user's long codes and NCO drive a CORDIC rotation into one bin of a
-32-bin, 2x oversampled polyphase synthesis bank (32-point IFFT, four history banks, four MAC lanes,
-24 taps per output sample). The output is 16-bit I and Q at 19.2 Msps from clk_core at 115.2 MHz,
-configured over a byte-wide register ring on clk_ring at 40 MHz. It is the IHP SG13G2 second source
-of a sky130 part; the same RTL builds for both kits, and only the memory and clock-cell wrappers
-differ (`KIT=ihp` or `KIT=sky130`).
+composite baseband stream.
+Each user's long codes and NCO drive a CORDIC rotation into one bin of a 32-bin polyphase synthesis
+bank, oversampled by two, which is built from a 32-point IFFT, four history banks and four MAC
+lanes with 24 taps per output sample.
+The output is 16-bit I and Q at 19.2 Msps from clk_core at 115.2 MHz, and the block is configured
+over a byte-wide register ring on clk_ring at 40 MHz.
+It is the IHP SG13G2 second source of a sky130 part.
+The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
+(`KIT=ihp` or `KIT=sky130`).
 
-![placed design](runs/place_2.png)
+![placed design](runs/place_3.png)
 
-The picture is the placed design of run place_2 (west edge left: symbol bus at the south, composite
-bus at the north; the macro column against the east edge; shading is cell density; orange outlines
-are soft blockages at the channel mouths).
+The picture is the placed design of run place_3, with north up.
+The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
+The macro column stands against the east edge, shading is cell density, and orange outlines are
+the soft blockages at the channel mouths.
 
 ## Status
 
-The design is **not signed off**. It is placed on its designed floorplan at the real clock; the
-clock tree, routing, GDS and the whole sign-off run are the next work (signoff/pending lists what
-is open).
+The design is **not signed off**.
+It is placed on its designed floorplan at the real clock, and the clock tree, routing, GDS and the
+whole sign-off run are the next work.
+signoff/pending lists what is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
