@@ -24,7 +24,7 @@ cases:
 # only LANES = 4 elaborates
 lanes-check:
 	mkdir -p build/lanes
-	! verilator --lint-only -Wno-fatal -Werror-USERFATAL --top-module fwdmod -GLANES=3 \
+	! verilator --lint-only -Wno-fatal -Werror-USERFATAL -Werror-USERERROR --top-module fwdmod -GLANES=3 \
 	  $(RTL_KIT_FILES) rtl/*.sv $(KIT_SIM_MODELS) $(addprefix +define+,$(KIT_SIM_DEFINES)) \
 	  >build/lanes/lanes3.log 2>&1
 	grep -q "LANES must be 4" build/lanes/lanes3.log

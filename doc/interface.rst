@@ -155,23 +155,23 @@ Registers
 
 Register data is the low bits of the 64-bit data field.
 
-================ ======= ====== ================================================================
-Address          Name    Access Content
-================ ======= ====== ================================================================
-0x0000           CTRL    rw     bit 0 run, read at each epoch strobe
-0x0001           STATUS  r/w1c  bit 0 running (read only), 1 epoch_cut, 2 epoch_ignored,
-                                3 bin_conflict, 4 fifo_stall
-0x0002           ACTIVE  rw     bit u: user u active; a bit is set only if both words of the
-                                user have been written since core reset, else it stays 0
-0x0003           LOADED  r      bits 31:0 state word written, bits 63:32 frequency word written
-0x0004           UNDERRUN r/w1c bit u: underrun of user u
-0x0005           OVERFLOW r/w1c bit u: word discarded for user u
-0x0100 + u       BINMAP  rw     bits 4:0 bin of user u (reset value u)
-0x0200 + u       SEED    rw     bits 28:0 code seed of user u
-0x1000 + a       WORD    rw     64-bit state memory word a (state(u) at a = u, frequency(u) at
-                                a = 32 + u)
-0x2000 + a       COEF    rw     48-bit coefficient word a (0 to 255), while stopped only
-================ ======= ====== ================================================================
+================ ======== ====== ================================================================
+Address          Name     Access Content
+================ ======== ====== ================================================================
+0x0000           CTRL     rw     bit 0 run, read at each epoch strobe
+0x0001           STATUS   r/w1c  bit 0 running (read only), 1 epoch_cut, 2 epoch_ignored,
+                                 3 bin_conflict, 4 fifo_stall
+0x0002           ACTIVE   rw     bit u: user u active; a bit is set only if both words of the
+                                 user have been written since core reset, else it stays 0
+0x0003           LOADED   r      bits 31:0 state word written, bits 63:32 frequency word written
+0x0004           UNDERRUN r/w1c  bit u: underrun of user u
+0x0005           OVERFLOW r/w1c  bit u: word discarded for user u
+0x0100 + u       BINMAP   rw     bits 4:0 bin of user u (reset value u)
+0x0200 + u       SEED     rw     bits 28:0 code seed of user u
+0x1000 + a       WORD     rw     64-bit state memory word a (state(u) at a = u, frequency(u) at
+                                 a = 32 + u)
+0x2000 + a       COEF     rw     48-bit coefficient word a (0 to 255), while stopped only
+================ ======== ====== ================================================================
 
 Any other address completes with bad address.
 Writing 1 to a w1c bit clears it, and an event in the same cycle wins.

@@ -178,7 +178,7 @@ with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1
 (round(2\ :sup:`16` atan(2\ :sup:`-i`) / 2 pi)).
 The results are x >>> 1 and y >>> 1 as 16-bit I and Q.
 ``>>>`` is an arithmetic shift, which rounds toward minus infinity.
-The CORDIC gain (1.6468) and the final shift leave |I|, |Q| below 19,100 for any gain.
+The CORDIC gain (1.6468) and the final shift leave the magnitudes of I and Q below 19,100 for any gain.
 
 Bin buffer and IFFT
 ~~~~~~~~~~~~~~~~~~~
@@ -372,25 +372,25 @@ to about 54,000 cells, and the design is neither padded nor cut.
 The counts below are of the IHP netlist synthesized in run place_2 (runs/runs.rst), memory
 wrappers included, before buffering, scan and the clock tree.
 
-============================== ============== ========== ===================================================
+============================== ============== =========== ==================================================
 Unit                           Planned cells  Synthesized Cause of the difference
-============================== ============== ========== ===================================================
-ring_node, cfg_regs, seeds     3,000          6,783      928 seed flops, two 32:1 seed multiplexers, one-hot
-                                                         decode, 35 clock gates
-sym_in                         1,500          3,416      32 pointer pairs with their 32:1 multiplexers, the
-                                                         registered head read
+============================== ============== =========== ==================================================
+ring_node, cfg_regs, seeds     3,000          6,783       928 seed flops, two 32:1 seed multiplexers, one-hot
+                                                          decode, 35 clock gates
+sym_in                         1,500          3,416       32 pointer pairs with their 32:1 multiplexers, the
+                                                          registered head read
 frame_seq, spreader            2,800          1,715
 rotator                        7,000          7,182
-bin_map                        700            1,996      two 32:1 table lookups, two 32-bit masks, 295 ties
-ifft32                         8,000          15,687     exact 17x16 twiddle products in two cycles on
-                                                         stages 0 and 1, 1,609 flops
+bin_map                        700            1,996       two 32:1 table lookups, two 32-bit masks, 295 ties
+ifft32                         8,000          15,687      exact 17x16 twiddle products in two cycles on
+                                                          stages 0 and 1, 1,609 flops
 history, crossbar              1,200          925
-mac_lane x 4                   6,400          13,156     two exact 16x12 products and two 31-bit
-                                                         accumulators a lane
-synth_filter                   800            2,195      96-bit coefficient written-word mask, output
-                                                         rounding and saturation
+mac_lane x 4                   6,400          13,156      two exact 16x12 products and two 31-bit
+                                                          accumulators a lane
+synth_filter                   800            2,195       96-bit coefficient written-word mask, output
+                                                          rounding and saturation
 total                          31,400         54,499
-============================== ============== ========== ===================================================
+============================== ============== =========== ==================================================
 
 Placement of run place_2 holds 53,808 instances (scan flops and ties included) at 54% of the
 1453 x 2034 um core, macros included.
