@@ -394,3 +394,11 @@ total                          31,400         54,499
 
 Placement of run place_2 holds 53,808 instances (scan flops and ties included) at 54% of the
 1453 x 2034 um core, macros included.
+
+The sky130 reference, synthesized flat with the sky130 wrappers from the RTL of commit 53e6695
+(``make sky130``), has 37,136 cells, 6,516 flops and 56 clock gates.
+Its gate names are not kept per unit, so only the totals are given.
+The IHP netlist of place_3 (commit 670aa14, which differs from 53e6695 only in the spreader's
+sample gating) has 6,523 flops and 56 clock gates.
+The seven flops that differ are not explained yet, and the comparison of both netlists before
+scan stays open.

@@ -11,9 +11,9 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![placed design](runs/place_3.png)
+![placed design](runs/place_4.png)
 
-The picture is the placed design of run place_3, with north up.
+The picture is the placed design of run place_4, with north up.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, shading is cell density, and orange outlines are
 the soft blockages at the channel mouths.
@@ -27,17 +27,19 @@ signoff/pending lists what is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps, after placement | WNS within 5% of 8.68 ns (-0.43 ns) at this stage; 0 at sign-off | see runs/runs.rst | place_2 |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 at sign-off; within 5% of 8.68 ns (-0.43 ns) after placement | -0.31 ns WNS, -2.22 ns TNS after placement | place_4 |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| planned size | about 31,000 placed cells | 54,000 placed cells, the plan corrected | place_2 |
-| utilization at the floorplan | 53% | 53.0% | place_2 |
-| outline | 1.4:1, long edge west | 1453 x 2034 um core, 1.40 | place_2 |
+| planned size | about 31,000 placed cells | 54,683 placed instances (the plan's size corrected) | place_4 |
+| utilization at the floorplan | 53% | 53.0% (54% after placement) | place_4 |
+| outline | 1.4:1, long edge west | 1453 x 2034 um core (1.40) | place_4 |
+| hold, clk_ring and clk_scan timing | 0 at slow and fast | not timed yet (no clock tree) | |
 | clk_core insertion delay | 2.7 ns at most | not built yet | |
 | static IR drop | 3% a rail | not measured yet | |
 | bit-identical output with the sky130 netlist | cycle for cycle | not run yet | |
-| equal flop and clock-gate counts before scan | equal | not compared yet | |
+| equal flop and clock-gate counts before scan | equal | 6,523 and 56 (IHP) against 6,516 and 56 (sky130), open | place_3, make sky130 |
 
-Figures come from the runs named, recorded in runs/runs.rst.
+Figures come from the runs named, recorded in runs/runs.rst, on the RTL of commit 53e6695
+(place_4) unless the row names another run.
 
 ## Layout of the repository
 
