@@ -369,7 +369,7 @@ Size
 
 The first syntheses were far above the planned 31,000 cells, so the planned size is corrected here
 to about 54,000 cells, and the design is neither padded nor cut.
-The counts below are of the IHP netlist synthesized in run place_2 (runs/runs.rst), memory
+The counts below are of the IHP netlist synthesized in run place_2 (the table of runs), memory
 wrappers included, before buffering, scan and the clock tree.
 
 ============================== ============== =========== ==================================================

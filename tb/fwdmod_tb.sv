@@ -808,7 +808,7 @@ module fwdmod_tb;
     end
   endtask
 
-  // common helpers
+  // common tasks
   task automatic core_wait(int cycles);
     repeat (cycles) @(negedge clk_core);
   endtask

@@ -24,6 +24,7 @@ The design is **not signed off**.
 It is placed on its designed floorplan at the real clock, and the clock tree, routing, GDS and the
 whole sign-off run are the next work.
 signoff/pending lists what is open.
+A CI run of `.ci/run` on a clean clone of commit e6ca58c passed all eight of its steps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,6 +33,7 @@ signoff/pending lists what is open.
 | planned size | about 31,000 placed cells | 54,683 placed instances (the plan's size corrected) | place_4 |
 | utilization at the floorplan | 53% | 53.0% (54% after placement) | place_4 |
 | outline | 1.4:1, long edge west | 1453 x 2034 um core (1.40) | place_4 |
+| routing congestion | no overflow before detailed routing | 2,482 overflow in a trial global route before the tree | grt_4 |
 | hold, clk_ring and clk_scan timing | 0 at slow and fast | not timed yet (no clock tree) | |
 | clk_core insertion delay | 2.7 ns at most | not built yet | |
 | static IR drop | 3% a rail | not measured yet | |
