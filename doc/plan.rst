@@ -400,5 +400,9 @@ The sky130 reference, synthesized flat with the sky130 wrappers from the RTL of 
 Its gate names are not kept per unit, so only the totals are given.
 The IHP netlist of place_3 (commit 670aa14, which differs from 53e6695 only in the spreader's
 sample gating) has 6,523 flops and 56 clock gates.
-The seven flops that differ are not explained yet, and the comparison of both netlists before
-scan stays open.
+The seven flops that differ come from the sky130 synthesis, which flattens the design and then
+merges equal registers.
+It merges the read-pending flags of the four history banks into one (three flops) and four
+first-stage rotator bits that are equal to others.
+The IHP synthesis is hierarchical and keeps them.
+Equal counts need the same flattening in both flows, which is still to be done.

@@ -38,7 +38,7 @@ A CI run of `.ci/run` on a clean clone of commit e6ca58c passed all eight of its
 | clk_core insertion delay | 2.7 ns at most | not built yet | |
 | static IR drop | 3% a rail | not measured yet | |
 | bit-identical output with the sky130 netlist | cycle for cycle | not run yet | |
-| equal flop and clock-gate counts before scan | equal | 6,523 and 56 (IHP) against 6,516 and 56 (sky130), open | place_3, make sky130 |
+| equal flop and clock-gate counts before scan | equal | 6,523 and 56 (IHP) against 6,516 and 56 (sky130); the flat sky130 synthesis merges 7 equal flops | place_4, make sky130 |
 
 Figures come from the runs named, recorded in runs/runs.rst, on the RTL of commit 53e6695
 (place_4) unless the row names another run.
