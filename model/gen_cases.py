@@ -360,11 +360,13 @@ def case_late_user():
     users = [
         User(2, picker, 0, bin_index=20),
         User(8, picker, 1),
+        # at rest this gain leaves the stage-1 product of bin 13 just below a carry into bit 15 for two sign pairs
+        User(13, picker, 0, gain=15616, frequency=0, doppler=0),
         User(14, picker, 0, bin_index=1),
         User(19, picker, 2),
         User(27, picker, 0, bin_index=9),
     ]
-    late = users[2]
+    late = users[3]
     late.state = pack_state(0x123456, 0, 0, 0x4D2B, 0x1F0F)
     early = [plan for plan in users if plan is not late]
     configure(timeline, users, mask_of(early), {})
