@@ -24,7 +24,7 @@ The design is **not signed off**.
 It is placed on its designed floorplan at the real clock, and the clock tree, routing, GDS and the
 whole sign-off run are the next work.
 signoff/pending lists what is open.
-A CI run of `.ci/run` on a clean clone of commit e6ca58c passed all eight of its steps.
+A CI run of `.ci/run` on a clean clone of commit 6b45925 passed all eight of its steps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
