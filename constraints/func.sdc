@@ -9,8 +9,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # functional mode
 # test_mode low keeps clk_ring on the ring domain through u_ring_clock_mux and the reset synchronizers in the path
 set_case_analysis 0 [get_ports test_mode]
-# scan_en low selects the functional data input of every scan flop and opens the clock gates by their enables only
-set_case_analysis 0 [get_ports scan_en]
+# scan_en low selects the functional data input of every scan flop and opens the clock gates by their enables only;
+# the flow's own constraints leave it free, so that hold repair also sees the shift paths
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # the timer's clock network ignores the constant select, so the clk_core input of u_ring_clock_mux is cut as well,
 # which leaves the ring registers on clk_ring alone
 set_disable_timing [get_pins -hierarchical u_ring_clock_mux/*/A1]

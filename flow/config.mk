@@ -5,7 +5,9 @@ export NUM_CORES = 8
 # design sources
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv))
 export VERILOG_FILES = $(RTL_FILES)
-export SDC_FILE = constraints/func.sdc
+export SDC_FILE = constraints/flow.sdc
+# the stock flow unsets SDC_FILE before the tree's hook, which reads the constraints again
+export FLOW_SDC_FILE = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 
 # memories
@@ -49,4 +51,10 @@ export MACRO_PLACE_HALO = 10 10
 # placement
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.62
+# the channel fences converge long before the main region, and a smaller step keeps them from diverging
+export MAX_PLACE_STEP_COEF = 1.02
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
+
+# clock tree, routing and fill
+include flow/backend.mk

@@ -5,39 +5,12 @@ set row_height 3.78
 
 # scan flops
 # the flops are swapped before the outline is sized, since the scan cells are larger, and before the grid,
-# which makes scan_replace crash on this kit
-# ring domain registers: every register clocked through u_ring_clock_mux, buffers and gates included
-set clock_iterms {}
-set flops {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
-  dict set clock_iterms $iterm 1
-  dict set flops [$iterm getInst] 1
-}
-set mux_output [get_pins -of_objects [get_cells -hierarchical u_ring_clock_mux/*] -filter "direction == output"]
-set pending [list [[sta::sta_to_db_pin $mux_output] getNet]]
-set ring_flops {}
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {[dict exists $clock_iterms $iterm]} {
-      lappend ring_flops $inst
-    } elseif {![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-      }
-    }
-  }
-}
-set core_flops [expr {[dict size $flops] - [llength $ring_flops]}]
-
-# eight chains: seven for clk_core and one of its own for the ring domain, which keeps every chain on one clock tree
-set chain_length [expr {max(int(ceil($core_flops / 7.0)), [llength $ring_flops])}]
-set_dft_config -max_length $chain_length -clock_mixing no_mix
-utl::report "scan plan: $core_flops core flops and [llength $ring_flops] ring flops, chains of at most $chain_length"
+# which makes scan_replace crash on this kit; the chains are stitched after global placement
+source [file join [file dirname [info script]] ring_domain.tcl]
+set flop_count [llength [all_registers -edge_triggered]]
+set ring_flop_count [llength [ring_domain_flops]]
+set core_flop_count [expr {$flop_count - $ring_flop_count}]
+utl::report "scan plan: $core_flop_count core flops on seven chains, $ring_flop_count ring flops on one chain"
 scan_replace
 
 # outline
@@ -75,11 +48,11 @@ set column {
   {u_sym_in*u_buffer*u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist MX 0}
   {u_spreader*u_state*u_macro      RM_IHPSG13_1P_64x64_c2_bm_bist  R0 200}
   {u_bin_map*u_bins*u_macro        RM_IHPSG13_2P_256x32_c2_bm_bist MX 15}
-  {u_synth_filter*u_coef*u_macro   RM_IHPSG13_1P_256x48_c2_bm_bist R0 90}
+  {u_synth_filter*u_coef*u_macro   RM_IHPSG13_1P_256x48_c2_bm_bist R0 110}
   {u_history*u_bank0*u_macro       RM_IHPSG13_2P_256x32_c2_bm_bist MX 15}
-  {u_history*u_bank1*u_macro       RM_IHPSG13_2P_256x32_c2_bm_bist R0 90}
+  {u_history*u_bank1*u_macro       RM_IHPSG13_2P_256x32_c2_bm_bist R0 110}
   {u_history*u_bank2*u_macro       RM_IHPSG13_2P_256x32_c2_bm_bist MX 15}
-  {u_history*u_bank3*u_macro       RM_IHPSG13_2P_256x32_c2_bm_bist R0 90}
+  {u_history*u_bank3*u_macro       RM_IHPSG13_2P_256x32_c2_bm_bist R0 110}
 }
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 if {[llength $macros] != [llength $column]} {
@@ -116,9 +89,81 @@ foreach entry $column {
   set next_bottom [expr {[[$inst getBBox] yMax] / double($dbu)}]
 }
 
+# shared ties
+# the stock tie repair gives every tied macro pin a cell of its own; neighbouring pins of one macro share a tie
+# up to the fanout limit of 8, in their order along the macro edge
+set tie_fanout 8
+set tied_pins {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+  set load [lindex $loads 0]
+  dict lappend tied_pins [list [[$load getInst] getName] $master_name] [list [[$load getBBox] xMin] $load $inst]
+}
+set ties_removed 0
+dict for {key pins} $tied_pins {
+  set pins [lsort -integer -index 0 $pins]
+  for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
+    set shared_net [[lindex [lindex $pins $first] 1] getNet]
+    foreach pin [lrange $pins [expr {$first + 1}] [expr {$first + $tie_fanout - 1}]] {
+      lassign $pin x load tie
+      set old_net [$load getNet]
+      $load disconnect
+      $load connect $shared_net
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+      incr ties_removed
+    }
+  }
+}
+utl::report "shared ties: $ties_removed tie cells removed from [dict size $tied_pins] groups of macro pins"
+
+# channel fences
+# channels B, C and D hold only their macros' wrappers (capture registers, enables and ties), so that no other
+# logic crowds the pin access there and each channel's wires leave through its mouth to the west strip
+set fences {
+  {channel_b u_bin_map/u_bins/ u_synth_filter/u_coef/}
+  {channel_c u_history/u_bank0/ u_history/u_bank1/}
+  {channel_d u_history/u_bank2/ u_history/u_bank3/}
+}
+set fenced {}
+foreach fence $fences {
+  set prefixes [lassign $fence name]
+  set pair {}
+  foreach inst $placed {
+    foreach prefix $prefixes {
+      if {[string match $prefix* [$inst getName]]} { lappend pair $inst }
+    }
+  }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $pair] lower upper
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  odb::dbBox_create $region [expr {min([[$lower getBBox] xMin], [[$upper getBBox] xMin])}] \
+    [expr {[[$lower getBBox] yMax] + round([lindex $halo 1] * $dbu)}] [$core xMax] \
+    [expr {[[$upper getBBox] yMin] - round([lindex $halo 1] * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach prefix $prefixes {
+      if {[string match $prefix* [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  utl::report "fence $name: $members cells"
+  dict set fenced $lower 1
+}
+
 # channel mouths
-# soft blockages over the west end of each channel, 20 um into the strip and 30 um past the shorter macro, keep
-# the placer from filling the openings through which the channel's wires reach the west strip
+# soft blockages over the west end of each channel keep the placer from filling the openings through which the
+# channel's wires reach the west strip: 20 um into the strip, and for the open channel A 30 um past the shorter macro
 foreach {lower upper} $placed {
   set lower_box [$lower getBBox]
   set upper_box [$upper getBBox]
@@ -126,5 +171,6 @@ foreach {lower upper} $placed {
   set west_inner [expr {max([$lower_box xMin], [$upper_box xMin]) / double($dbu)}]
   set channel_bottom [expr {[$lower_box yMax] / double($dbu) + [lindex $halo 1]}]
   set channel_top [expr {[$upper_box yMin] / double($dbu) - [lindex $halo 1]}]
-  create_blockage -soft -region [list [expr {$west_outer - 20}] $channel_bottom [expr {$west_inner + 30}] $channel_top]
+  set mouth_east [expr {[dict exists $fenced $lower] ? $west_outer : $west_inner + 30}]
+  create_blockage -soft -region [list [expr {$west_outer - 20}] $channel_bottom $mouth_east $channel_top]
 }

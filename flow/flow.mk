@@ -7,14 +7,17 @@ OPENROAD_CHECK = openroad -no_splash -threads 8 -exit
 # stale stages
 # the stock flow tracks neither its hook scripts nor file contents, so a stage is cleaned whenever the
 # hash of its inputs differs from the one stored beside its result
-SYNTH_INPUTS = $(FLOW_CONFIG) $(RTL_FILES) $(SDC_FILE) constraints/environment.sdc
-FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/floorplan.tcl flow/io.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.tcl
+SYNTH_INPUTS = $(FLOW_CONFIG) $(RTL_FILES) $(SDC_FILE) constraints/func.sdc constraints/environment.sdc
+FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/floorplan.tcl flow/ring_domain.tcl flow/io.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.tcl flow/global_place.tcl flow/scan_chains.tcl
+CTS_INPUTS = $(PLACE_INPUTS) flow/backend.mk flow/cts_macros.tcl flow/cts.tcl
+ROUTE_INPUTS = $(CTS_INPUTS) flow/route.tcl
+FINISH_INPUTS = $(ROUTE_INPUTS)
 inputs_hash = $(shell cat $(1) | sha1sum | cut -c1-40)
 stale = $(if $(filter $(call inputs_hash,$(2)),$(shell cat $(FLOW_RESULTS)/.$(1).hash 2>/dev/null)),,$(ORFS) clean_$(1))
 stamp = mkdir -p $(FLOW_RESULTS) && echo $(call inputs_hash,$(2)) > $(FLOW_RESULTS)/.$(1).hash
 
-.PHONY: synth floorplan place check-placed check-floorplan
+.PHONY: synth floorplan place cts route finish check-placed check-floorplan
 synth:
 	$(call stale,synth,$(SYNTH_INPUTS))
 	$(ORFS) synth
@@ -29,6 +32,21 @@ place: floorplan
 	$(call stale,place,$(PLACE_INPUTS))
 	$(ORFS) place
 	$(call stamp,place,$(PLACE_INPUTS))
+
+cts: place
+	$(call stale,cts,$(CTS_INPUTS))
+	$(ORFS) cts
+	$(call stamp,cts,$(CTS_INPUTS))
+
+route: cts
+	$(call stale,route,$(ROUTE_INPUTS))
+	$(ORFS) route
+	$(call stamp,route,$(ROUTE_INPUTS))
+
+finish: route
+	$(call stale,finish,$(FINISH_INPUTS))
+	$(ORFS) finish
+	$(call stamp,finish,$(FINISH_INPUTS))
 
 check-placed:
 	for mode in func shift; do \

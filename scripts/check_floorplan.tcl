@@ -199,9 +199,8 @@ foreach net [$block getNets] {
 }
 
 # scan
-# every flop must be a scan flop from the floorplan on; chains count once stitched
+# every flop must be a scan flop from the floorplan on
 set plain_flops 0
-set chains 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -214,34 +213,130 @@ foreach inst [$block getInsts] {
 if {$plain_flops} {
   fail "$plain_flops flops are not scan flops"
 }
-# a chain counts when its scan input reaches a scan data pin, through the port buffer if there is one
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  set nets [list [$bterm getNet]]
-  set reached 0
-  for {set depth 0} {$depth < 3 && !$reached && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} { set reached 1 }
-        if {[$load findITerm CLK] eq "NULL"} {
-          foreach output [$load getITerms] {
-            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-          }
+# chains
+# each chain is traced from its scan input through port and repair buffers, scan data pin by scan data pin, to
+# its scan output
+proc buffered_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] { lappend loads $bterm }
+  }
+  return $loads
+}
+
+proc clocked_flops {net} {
+  set flops {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm SCD] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops $inst }
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         }
       }
     }
-    set nets $next
   }
-  incr chains $reached
+  return $flops
 }
-if {$chains == 0} {
-  puts "scan chains: not stitched yet, 0 of $scan_chains"
-} elseif {$chains != $scan_chains} {
-  fail "$chains scan chains, expected $scan_chains"
-} else {
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} { dict set scan_flops $inst 0 }
+}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_ring_clock_mux/* [$inst getName]]} {
+    foreach inst [clocked_flops [[$inst findITerm X] getNet]] { dict set ring_flops $inst 1 }
+  }
+}
+if {![dict size $ring_flops]} { fail "no flops behind u_ring_clock_mux" }
+
+set chains 0
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL" || [$in_port getNet] eq "NULL" || [$out_port getNet] eq "NULL"} {
+    fail "scan ports of chain $index are missing or unconnected"
+    continue
+  }
+  set chain {}
+  set net [$in_port getNet]
+  set ended 0
+  while {!$ended} {
+    set scan_pins {}
+    set reaches_out 0
+    foreach load [buffered_loads $net] {
+      if {[string match *dbBTerm* $load]} {
+        if {$load eq $out_port} { set reaches_out 1 }
+      } elseif {[[$load getMTerm] getName] eq "SCD"} {
+        lappend scan_pins $load
+      }
+    }
+    if {$reaches_out && ![llength $scan_pins]} {
+      set ended 1
+    } elseif {[llength $scan_pins] == 1 && !$reaches_out} {
+      set inst [[lindex $scan_pins 0] getInst]
+      if {[dict get $scan_flops $inst]} {
+        fail "chain $index meets [$inst getName] a second time"
+        break
+      }
+      dict set scan_flops $inst [expr {$index + 1}]
+      lappend chain $inst
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      fail "chain $index forks or breaks after [llength $chain] flops"
+      break
+    }
+  }
+  if {!$ended} continue
+  incr chains
+  set ring_members [llength [lmap inst $chain {expr {[dict exists $ring_flops $inst] ? 1 : [continue]}}]]
+  if {$index == $scan_chains - 1} {
+    if {$ring_members != [llength $chain] || $ring_members != [dict size $ring_flops]} {
+      fail "chain $index holds $ring_members of [dict size $ring_flops] ring flops among [llength $chain] flops"
+    }
+  } elseif {$ring_members} {
+    fail "chain $index holds $ring_members ring flops"
+  }
+  if {![llength $chain]} {
+    fail "chain $index is empty"
+    continue
+  }
+  # a synchronizer's first stage feeds its second stage and nothing else, so that stage must follow it
+  foreach inst $chain next [lrange $chain 1 end] {
+    if {![string match */stage1_q* [$inst getName]]} continue
+    set second [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {
+      expr {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "D" ? [$iterm getInst] : [continue]}
+    }]
+    if {$next eq ""} {
+      fail "chain $index ends on the synchronizer first stage [$inst getName]"
+    } elseif {$second ne [list $next]} {
+      fail "chain $index follows the synchronizer first stage [$inst getName] with [$next getName]"
+    }
+  }
+  puts "scan chain $index: [llength $chain] flops"
+}
+set unchained [llength [lmap {inst chain} $scan_flops {expr {$chain ? [continue] : $inst}}]]
+if {$unchained} {
+  fail "$unchained scan flops are on no chain"
+}
+if {$chains == $scan_chains} {
   puts "scan chains: $chains"
 }
 

@@ -1,0 +1,22 @@
+# clock tree
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = flow/cts_macros.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+# the stock stage reports time paths from every input, which never ends behind the test-mode clock mux
+export SKIP_REPORT_METRICS = 1
+
+# routing
+# setup reads pessimistic at global route and repair there is slow, so the tree's repair is the last before
+# the routed database, and the remaining misses go to the routed ECO
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/route.tcl
+
+# fill
+# decap cells next to each other break M1.b, so only fill cells close the rows
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,4 @@
+# timing at global route
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
