@@ -3,11 +3,13 @@ export TMPDIR ?= /tmp
 
 include flow/kit.mk
 include flow/flow.mk
+include scripts/netsim.mk
+include scripts/phys.mk
 
 SIGNOFF_CONFIG = signoff/fwdmod.toml
 PYTHON ?= python3
 
-.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 counts clean
+.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 counts signoff clean
 
 # the test command of the project
 test: model-test cases lanes-check bench
@@ -47,6 +49,20 @@ sky130:
 counts: sky130
 	tclsh scripts/count_cells.tcl build/sky130/fwdmod_sky130.v
 	tclsh scripts/count_cells.tcl $(FLOW_RESULTS)/1_synth.v
+
+# the whole sign-off: the flow to GDS, the sky130 reference, the command, then the project's own checks, each run
+# whatever the others gave; only SIGNOFF PASS with every own check passing is a pass
+SIGNOFF_OUT = build/signoff/fwdmod
+OWN_CHECKS = scan-shift reset-state clock-tree utilization current-density
+
+signoff: finish sky130
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/fwdmod.log
+	failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	verdict=$$(grep -o 'SIGNOFF [A-Z]*' build/signoff/fwdmod.log | tail -1); \
+	echo "signoff: $${verdict:-no verdict}; own checks failed:$${failed:- none}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
 
 clean:
 	rm -rf build/*

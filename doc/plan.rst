@@ -364,6 +364,105 @@ the configuration registers, the rotator stages, the IFFT, and the MAC lanes whi
 stopped.
 Both netlists therefore have the same clock gates.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as tall as it is wide, with the long edge west, sized so that
+placed cells and macros fill 53% of the core.
+The first full pass (run pass_1, the table of runs) placed 888,486 um2 of cells (58,764
+instances, scan flops, ties and repair buffers included) beside 753,322 um2 of macros.
+At 53% that gives the outline that is fixed at RTL freeze:
+
+=============== ====================== ======================================================
+Item            Size (um)              Note
+=============== ====================== ======================================================
+core            1487.52 x 2082.78      3,099 sites by 551 rows, 1.400:1, 3,098,193 um2
+die             1507.68 x 2105.46      core margin of 10.08 um (21 sites) and 11.34 um (3 rows)
+=============== ====================== ======================================================
+
+Until the freeze the core was sized at the floorplan from the scan-replaced cells; pass_1 ran on a
+1470.72 x 2060.10 um core, at 54.2% after placement.
+
+Macros
+~~~~~~
+
+The eight macros stand in one column against the east edge, in face-to-face pairs that follow the
+data from south to north.
+The lower macro of a pair is mirrored (MX) so that its pins face north, the upper one is R0 with
+its pins facing south, and the channel between them holds the logic of both.
+The backs of neighbouring pairs are 15 um apart.
+
+==== ================ ======== ===============================================================
+Pair Lower (MX)       Channel  Upper (R0) and channel content
+==== ================ ======== ===============================================================
+A    input buffer     200 um   user state; both wrappers and the spreader
+B    bin buffer       110 um   coefficients; both wrappers
+C    history 0        110 um   history 1; both wrappers
+D    history 2        110 um   history 3; both wrappers
+==== ================ ======== ===============================================================
+
+A wrapper holds the macro's capture registers, enables and ties.
+Each channel is a fence for global placement, which keeps the rotator, the IFFT and the crossbar
+in the west strip, so that no net has to cross a macro (the macros block Metal1 to Metal4, and
+Metal5 runs only east to west).
+The fences are removed after global placement, so that legalization and the later repairs can
+place buffers in the channels.
+Soft blockages 20 um into the west strip keep the channel mouths clear.
+Channels B to D were widened from the planned 90 um to 110 um, since a full fence diverged in
+global placement at 90 um.
+Every macro has a halo of 10 um, and 15 um behind its back.
+
+Ties of neighbouring pins of one macro are shared, up to Liberty's fanout limit of 8, in their
+order along the macro edge, which removes 1,646 of the stock flow's one-per-pin ties.
+
+Pins
+~~~~
+
+The west edge carries both buses, south to north in the framer's order (interface, Ports):
+the symbol bus centred on channel A, clk_core and rst_core_n at mid-height, the composite bus
+centred on channel D.
+The ring, clk_ring, rst_ring_n and epoch_strobe are on the north edge over the north-west
+corner, and the scan ports are on the south edge, each chain's input and output side by side.
+Signal pins are on Metal2 and Metal3, 10 um apart.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, Metal5 straps east to west and TopMetal1 straps north to south, which
+are the block's supply pins.
+Over logic a Metal5 strap pair (2 um) repeats every ten rows, each strap centred on a rail of its
+own net.
+TopMetal1 straps are 6 um wide at a pitch of 100 um.
+Over each macro, 4 um Metal5 straps lie on the macro's VDD! and VDDARRAY! bands as its
+orientation places them, and cross its Metal4 supply stripes.
+TopMetal2 is left to the chip.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of clk_core is built from its west pin with leaf clusters of at most 8 sinks within
+60 um, and buffers at most 200 um apart on the trunk, within Liberty's fanout limit of 8.
+The SRAM clock pins are taken off the net while the tree is built, so that the tree builder
+neither balances them with the registers nor pads other branches to match them.
+Each macro then gets a buffer of its own in front of its clock pin, fed from the nearest buffer
+of the ungated tree whose arrival is 0.5 to 0.65 ns before the registers' mean.
+The ring domain's tree starts behind ``u_ring_clock_mux``.
+The constraints are read again once the tree is built, so that the port budgets count from the
+registers' mean arrival, and timing is repaired there at both corners.
+
+Scan chains
+~~~~~~~~~~~
+
+Eight chains are stitched after global placement, by location.
+The seven chains of clk_core take equal shares of its flops in stripes from west to east, each
+climbing the western half of its stripe and returning through the eastern half, so that both
+ends lie near the south edge.
+The ring domain's 184 flops form chain 7.
+A synchronizer's second stage follows its first stage directly, so that the first stage feeds
+nothing else in any mode, and every chain ends on a flop that reset clears, since the last flop
+drives scan_out in functional mode too.
+Each end has a port buffer.
+
 Size
 ----
 

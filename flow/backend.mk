@@ -12,8 +12,8 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 
 # routing
-# setup reads pessimistic at global route and repair there is slow, so the tree's repair is the last before
-# the routed database, and the remaining misses go to the routed ECO
+# repair at global route is slow and its estimate is far from the extracted one, so the routed database is
+# repaired instead
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/route.tcl
 

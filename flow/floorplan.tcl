@@ -124,14 +124,15 @@ dict for {key pins} $tied_pins {
 utl::report "shared ties: $ties_removed tie cells removed from [dict size $tied_pins] groups of macro pins"
 
 # channel fences
-# channels B, C and D hold only their macros' wrappers (capture registers, enables and ties), so that no other
-# logic crowds the pin access there and each channel's wires leave through its mouth to the west strip
+# channels B, C and D hold only their macros' wrappers (capture registers, enables and ties), and channel A the
+# wrappers and the spreader's state update, so that no other logic crowds the pin access there, no net crosses a
+# macro, and each channel's wires leave through its mouth to the west strip
 set fences {
+  {channel_a u_sym_in/u_buffer/ u_spreader/}
   {channel_b u_bin_map/u_bins/ u_synth_filter/u_coef/}
   {channel_c u_history/u_bank0/ u_history/u_bank1/}
   {channel_d u_history/u_bank2/ u_history/u_bank3/}
 }
-set fenced {}
 foreach fence $fences {
   set prefixes [lassign $fence name]
   set pair {}
@@ -158,19 +159,16 @@ foreach fence $fences {
     }
   }
   utl::report "fence $name: $members cells"
-  dict set fenced $lower 1
 }
 
 # channel mouths
-# soft blockages over the west end of each channel keep the placer from filling the openings through which the
-# channel's wires reach the west strip: 20 um into the strip, and for the open channel A 30 um past the shorter macro
+# soft blockages 20 um into the strip at the west end of each channel keep the placer from filling the openings
+# through which the channel's wires reach the west strip
 foreach {lower upper} $placed {
   set lower_box [$lower getBBox]
   set upper_box [$upper getBBox]
   set west_outer [expr {min([$lower_box xMin], [$upper_box xMin]) / double($dbu)}]
-  set west_inner [expr {max([$lower_box xMin], [$upper_box xMin]) / double($dbu)}]
   set channel_bottom [expr {[$lower_box yMax] / double($dbu) + [lindex $halo 1]}]
   set channel_top [expr {[$upper_box yMin] / double($dbu) - [lindex $halo 1]}]
-  set mouth_east [expr {[dict exists $fenced $lower] ? $west_outer : $west_inner + 30}]
-  create_blockage -soft -region [list [expr {$west_outer - 20}] $channel_bottom $mouth_east $channel_top]
+  create_blockage -soft -region [list [expr {$west_outer - 20}] $channel_bottom $west_outer $channel_top]
 }

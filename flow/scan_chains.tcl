@@ -51,11 +51,28 @@ proc chain_units {flops} {
   return [lsort -integer -index 0 $units]
 }
 
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} { return 0 }
+  }
+  return 1
+}
+
+# the last flop of a chain drives scan_out in functional mode too, so it must be one that reset clears
 proc chain_order {units} {
   set half [expr {[llength $units] / 2}]
+  set ordered [concat [lsort -integer -index 1 [lrange $units 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $units $half end]]]
+  for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+    if {[has_reset [lindex [lindex $ordered $last] 2 end]]} break
+  }
+  if {$last < 0} {
+    utl::error FLW 334 "no flop with a reset to end a chain on"
+  }
+  set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
   set order {}
-  foreach unit [lsort -integer -index 1 [lrange $units 0 [expr {$half - 1}]]] { lappend order {*}[lindex $unit 2] }
-  foreach unit [lsort -integer -decreasing -index 1 [lrange $units $half end]] { lappend order {*}[lindex $unit 2] }
+  foreach unit $ordered { lappend order {*}[lindex $unit 2] }
   return $order
 }
 

@@ -2,10 +2,14 @@ include = "signoff/fwdmod.limits.toml"
 design = "design.json"
 patience = 4
 
+# the routed database as the flow left it (base), or after the hold repair on it (eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/ihp/results/ihp-sg13g2/fwdmod/base/1_2_yosys.v"
-odb = "build/ihp/results/ihp-sg13g2/fwdmod/base/6_final.odb"
-gds = "build/ihp/results/ihp-sg13g2/fwdmod/base/6_final.gds"
+odb = "build/ihp/results/ihp-sg13g2/fwdmod/$variant/6_final.odb"
+gds = "build/ihp/results/ihp-sg13g2/fwdmod/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -34,6 +38,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the synthesized netlist and the rtl have none"
+
+# clock-domain crossings
+# the ring and the core exchange one request and one acknowledge, each through sync_cell
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_req", "u_cfg_regs.core_ack"]
+reason = "request and acknowledge of the ring-to-core handshake, each held until the other side answers"
+
+# address, data and read flag stay stable from the request until the acknowledge, and the core takes them only
+# when the synchronized request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_addr", "u_ring_node.ring_wdata", "u_ring_node.ring_read"]
+reason = "held by the ring node while its request is up, loaded in the core by the synchronized request"
+
+# read data and result stay stable from the acknowledge until the request drops
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.core_rdata", "u_cfg_regs.core_result"]
+reason = "held by cfg_regs while its acknowledge is up, loaded in the ring node by the synchronized acknowledge"
+
+# each reset enters both domains through reset_sync; test mode bypasses the synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-flop reset_sync in each domain"
+
+# the ring chain's last flop drives scan_out[7], which the functional constraints time on clk_core
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+reason = "scan_out carries chain data, which is read only in shift, where both domains run on clk_core"
 
 # the two-port same-address assertion lives in mem_2p, where the bench cannot look
 [[fault]]
