@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
 # constraints and extracted parasitics
@@ -51,8 +52,7 @@ global_route -end_incremental
 check_placement -verbose
 
 # detailed route of the changed nets
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

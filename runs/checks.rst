@@ -20,7 +20,24 @@ check_floorplan       the core shrunk                                 utilizatio
 check_floorplan       a missing database                              cannot read PLACED_ODB
 lanes-check           the elaboration run at LANES = 4                the target fails, as it does when the check is gone
 cases                 one committed expected sample changed           diff -r names the changed file
+check_floorplan       one flop's SCD pin disconnected from its chain  chain 7 forks or breaks after 183 flops; 1 scan
+                                                                      flops are on no chain
+scan-shift            two SCD connections swapped in a netlist copy   chain 2 ... reaches port scan_out[6]
+scan-shift            one flop's SCE tied low                         chain 0: bit 3 came out as 1, 64 wrong
+scan-shift            no netlist, no openroad, a 2 s time-out         a FAIL line for each, non-zero exit
+reset-state           ring_node with the reset of out_valid_q removed ring_out_valid X at 34.7 ns in reset
+reset-state           RESET_B of the sym_ready flop tied high         sym_ready X at release (105.001 ns), stopped
+                                                                      clocks run
+clock-tree            3_place.odb, which has no tree                  insertion delay 51.579 ns is over 2.7 ns at slow
+clock-tree            clk_core created on ring_in_valid               no register clock pins on clk_core
+clock-tree            a SPEF cut off, one without clock nets, one     read_spef STA-1670; 1578 clock net drivers have
+                      with other names                                no parasitics; 4004 warnings
+utilization           1_synth.odb, 2_1_floorplan.odb                  has no core area; 51783 unplaced standard cells
+current-density       one Metal1 row of a current file set to 1 mA    FAIL 2.273
+current-density       one Via1 row set to 1 mA                        FAIL 2.500
+current-density       a column renamed, an empty field, a layer       a parse failure naming the file and line
+                      renamed, an unknown net, an empty folder
 ===================== =============================================== ==================================================
 
-The channel-mouth blockages and the scan chain count are printed by check_floorplan but not yet
-held to a value, since the chains are stitched after placement.
+The channel-mouth blockages are printed by check_floorplan but not held to a value.
+scan-shift also passes an inverted chain and reports it as inverted, which is intended.

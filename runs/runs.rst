@@ -16,10 +16,20 @@ place_2   2fa548b+     placement    -1.33      -23.7      not run  --    not rou
 place_3   670aa14      placement    -0.41      -1.56      not run  --    not routed   0.892     54,674  54%
 place_4   53e6695      placement    -0.31      -2.22      not run  --    not routed   0.892     54,683  54%
 grt_4     53e6695      global route --         --         not run  2482  not routed   0.892     54,683  54%
+place_5   53e6695      global route --         --         not run  12508 not routed   --        --      --
+place_6   53e6695      placement    --         --         not run  --    not routed   --        --      --
+place_7   53e6695      placement    --         --         not run  --    not routed   --        --      --
+place_8   53e6695      global route --         --         not run  ~500  not routed   --        --      --
+pass_1    53e6695      sign-off     -4.03      -264       -1.78    0     0            0.984     61,670  57%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
+place_5 to place_8 and pass_1 use the RTL of 53e6695 with the flow of commits be297aa to 1ed2b94;
+place_6 and place_7 stopped in placement.
+From pass_1 on, slack, hold and area are sign-off's (extracted parasitics, worst mode and corner, setup
+TNS at slow); pass_1's hold is the shift mode's removal at slow, and its worst functional hold is
+-0.117 ns at fast.
 
 Records: place_1.rst, place_2.rst, place_3.rst, place_4.rst, grt_trial_4.rst (a trial global route of
-place_4 before the clock tree); the own checks' failing inputs are in
-checks.rst.
+place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the first full pass);
+the own checks' failing inputs are in checks.rst.

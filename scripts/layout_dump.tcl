@@ -9,7 +9,8 @@ puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 
 # cells and macros
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
+  # fill cells would shade every row alike
+  if {![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]
