@@ -382,6 +382,7 @@ die             1507.68 x 2105.46      core margin of 10.08 um (21 sites) and 11
 
 Until the freeze the core was sized at the floorplan from the scan-replaced cells; pass_1 ran on a
 1470.72 x 2060.10 um core, at 54.2% after placement.
+The fixed outline comes to 51.4% at the floorplan, before the placer's repair buffers.
 
 Macros
 ~~~~~~
@@ -444,11 +445,16 @@ The tree of clk_core is built from its west pin with leaf clusters of at most 8 
 60 um, and buffers at most 200 um apart on the trunk, within Liberty's fanout limit of 8.
 The SRAM clock pins are taken off the net while the tree is built, so that the tree builder
 neither balances them with the registers nor pads other branches to match them.
-Each macro then gets a buffer of its own in front of its clock pin, fed from the nearest buffer
-of the ungated tree whose arrival is 0.5 to 0.65 ns before the registers' mean.
+Each macro then gets a buffer of its own, fed from the nearest buffer of the ungated tree whose
+arrival is 0.5 to 0.65 ns before the registers' mean and which drives at most six loads.
+The new buffer stands beside its tap and drives the long wire to the macro.
 The ring domain's tree starts behind ``u_ring_clock_mux``.
+Its clk_core input is fed the same way, earlier than the registers' mean by the latency of the
+ring tree behind the mux (about 0.9 ns), so that in shift the ring flops are clocked with the
+core's.
 The constraints are read again once the tree is built, so that the port budgets count from the
-registers' mean arrival, and timing is repaired there at both corners.
+registers' mean arrival, and slew, capacitance and timing are repaired there at both corners,
+and again at global route.
 
 Scan chains
 ~~~~~~~~~~~
@@ -461,7 +467,18 @@ The ring domain's 184 flops form chain 7.
 A synchronizer's second stage follows its first stage directly, so that the first stage feeds
 nothing else in any mode, and every chain ends on a flop that reset clears, since the last flop
 drives scan_out in functional mode too.
-Each end has a port buffer.
+Each scan input has a port buffer, and each scan output is driven through an AND gate with
+``scan_en``, so that it stays low in functional mode, as the RTL ties it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 53e6695, the RTL of the first full pass, and the outline above is fixed
+with it.
+The pass called for no further RTL change: its findings were answered in the flow (the scan output
+gating, the repairs after the tree) and in the sky130 synthesis (the same module boundaries as the
+IHP flow).
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 Size
 ----

@@ -12,9 +12,6 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 
 # routing
-# repair at global route is slow and its estimate is far from the extracted one, so the routed database is
-# repaired instead
-export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/route.tcl
 
 # fill

@@ -36,9 +36,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.4
-export CORE_MARGIN = 10
+# outline fixed at RTL freeze, from the first full pass: 888,486 um2 of placed cells and 753,322 um2 of
+# macros at 53%, 1.4:1
+export DIE_AREA = 0 0 1507.68 2105.46
+export CORE_AREA = 10.08 11.34 1497.60 2094.12
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -12,19 +12,20 @@ estimate_parasitics -placement
 # register arrival
 set ring {}
 foreach inst [ring_domain_flops] { dict set ring $inst 1 }
-set arrivals {}
+set core_arrivals {}
+set ring_arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[$inst findITerm SCD] eq "NULL" || [dict exists $ring $inst]} continue
-  lappend arrivals [get_property $pin arrival_max_rise]
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[dict exists $ring $inst]} {
+    lappend ring_arrivals [get_property $pin arrival_max_rise]
+  } else {
+    lappend core_arrivals [get_property $pin arrival_max_rise]
+  }
 }
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set register_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
 
-# early macro taps
-# each SRAM takes its clock from the ungated tree through a buffer of its own, from the tap nearest its clock pin
-# whose arrival lies 0.5 to 0.65 ns before the registers' mean, which leaves the plan's 0.4 ns lead once the
-# buffer and its wire are added
-set tap_window {0.5 0.65}
+# taps of the ungated tree
 set output_pins {}
 foreach pin [get_pins -hierarchical */X] { dict set output_pins [sta::sta_to_db_pin $pin] $pin }
 set taps {}
@@ -41,19 +42,20 @@ while {[llength $pending]} {
   }
 }
 
-set tap_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set macro_pins {}
-foreach iterm $::macro_clock_pins { dict lappend macro_pins [$iterm getInst] $iterm }
-set index 0
-dict for {macro pins} $macro_pins {
+# a buffer of its own for each early sink, fed from the tap nearest the sink whose arrival lies within the
+# window before the registers' mean and which drives at most six loads; the buffer stands beside its tap and
+# drives the long wire itself, since on the tap's own net that wire made a macro clock 0.36 ns later once
+# routed than the placement estimate
+proc hang_on_tap {name pins window} {
+  upvar 1 taps taps register_mean register_mean block block dbu dbu
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach tap $taps {
     lassign $tap output arrival
     set lead [expr {$register_mean - $arrival}]
-    if {$lead < [lindex $tap_window 0] || $lead > [lindex $tap_window 1]} continue
-    if {[llength [[$output getNet] getITerms]] > 8} continue
+    if {$lead < [lindex $window 0] || $lead > [lindex $window 1]} continue
+    if {[llength [[$output getNet] getITerms]] > 7} continue
     lassign [$output getAvgXY] found tap_x tap_y
     set distance [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -62,29 +64,60 @@ dict for {macro pins} $macro_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 340 "no clock tap for [$macro getName] in the window"
+    utl::error FLW 340 "no clock tap for $name between $window ns ahead of the registers"
   }
-
-  # the buffer stands just outside the keep-out in front of the clock pin
-  set buffer [odb::dbInst_create $block $tap_buffer "clkbuf_macro_$index"]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_early_$name"]
+  set net [odb::dbNet_create $block "clknet_early_$name"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$best getNet]
   [$buffer findITerm X] connect $net
   foreach iterm $pins { $iterm connect $net }
-  set box [$macro getBBox]
-  set front [expr {[$macro getOrient] eq "MX" ? [$box yMax] + round(12 * $dbu) : [$box yMin] - round(16 * $dbu)}]
-  $buffer setLocation $pin_x $front
+  $buffer setLocation {*}[[$best getInst] getLocation]
   $buffer setPlacementStatus PLACED
-  utl::report [format "[$macro getName]: clock from [[$best getInst] getName], %.0f um away" [expr {$best_distance / double($dbu)}]]
+  utl::report [format "$name: clock from [[$best getInst] getName], %.0f um away" [expr {$best_distance / double($dbu)}]]
+}
+
+# early macro clocks
+# the taps lie 0.5 to 0.65 ns before the registers' mean, which leaves the plan's 0.4 ns lead once the buffer and
+# its wire are added
+set macro_pins {}
+foreach iterm $::macro_clock_pins { dict lappend macro_pins [$iterm getInst] $iterm }
+set index 0
+dict for {macro pins} $macro_pins {
+  hang_on_tap macro_$index $pins {0.5 0.65}
   incr index
 }
+
+# ring domain in test mode
+# the clk_core input of u_ring_clock_mux is fed early by the latency of the ring tree behind the mux, so that
+# in shift the ring flops are clocked with the core's; the tree builder took the mux for a plain sink
+set mux_pins [get_pins -of_objects [get_cells -hierarchical u_ring_clock_mux/u_cell]]
+set mux_a0 [lsearch -inline -glob [lmap pin $mux_pins {get_full_name $pin}] */A0]
+set ring_latency [expr {[tcl::mathop::+ {*}$ring_arrivals] / [llength $ring_arrivals] - [get_property [get_pins $mux_a0] arrival_max_rise]}]
+utl::report [format "ring tree behind the mux: %.3f ns" $ring_latency]
+set mux_clock_pin [[$block findInst u_ring_clock_mux/u_cell] findITerm A1]
+set net [$mux_clock_pin getNet]
+$mux_clock_pin disconnect
+
+# buffers that fed the mux alone are removed
+while {![llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]]} {
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}}] 0]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+  set upstream [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $upstream
+}
+hang_on_tap ring_mux [list $mux_clock_pin] [list [expr {$ring_latency + 0.15}] [expr {$ring_latency + 0.35}]]
+
 estimate_parasitics -placement
 foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
   utl::report [format "[get_full_name $pin]: %.3f ns ahead of the registers' mean" [expr {$register_mean - [get_property $pin arrival_max_rise]}]]
 }
 
 # repair
+# slew, capacitance and fanout first, since the tree and the legalization moved loads, then timing
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

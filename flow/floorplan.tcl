@@ -4,36 +4,14 @@ set site_width 0.48
 set row_height 3.78
 
 # scan flops
-# the flops are swapped before the outline is sized, since the scan cells are larger, and before the grid,
-# which makes scan_replace crash on this kit; the chains are stitched after global placement
+# the flops are swapped before the grid, which makes scan_replace crash on this kit; the chains are stitched
+# after global placement
 source [file join [file dirname [info script]] ring_domain.tcl]
 set flop_count [llength [all_registers -edge_triggered]]
 set ring_flop_count [llength [ring_domain_flops]]
 set core_flop_count [expr {$flop_count - $ring_flop_count}]
 utl::report "scan plan: $core_flop_count core flops on seven chains, $ring_flop_count ring flops on one chain"
 scan_replace
-
-# outline
-# the core is sized from the scan-replaced cells and the macros at the target utilization, taller than wide
-if {![env_var_exists_and_non_empty CORE_AREA]} {
-  set cell_area 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  }
-  set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-  set core_width [expr {$site_width * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
-  set core_height [expr {$row_height * round($core_width * $::env(CORE_ASPECT_RATIO) / $row_height)}]
-  set margin_x [expr {$site_width * ceil($::env(CORE_MARGIN) / $site_width)}]
-  set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN) / $row_height)}]
-  set core_right [expr {$margin_x + $core_width}]
-  set core_top [expr {$margin_y + $core_height}]
-  initialize_floorplan -site $::env(PLACE_SITE) \
-    -core_area [list $margin_x $margin_y $core_right $core_top] \
-    -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]]
-  source $::env(MAKE_TRACKS)
-  utl::report [format "outline: %.0f um2 of cells and macros, core %.2f x %.2f um" $cell_area $core_width $core_height]
-}
 
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]

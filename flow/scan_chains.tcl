@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_chains 7
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set out_gate [[ord::get_db] findMaster sg13g2_and2_2]
 
 # scan flops by clock domain
 set ring {}
@@ -100,7 +101,9 @@ foreach inst [concat $core_flops $ring_flops] {
 }
 
 # stitching
-# each end gets a port buffer placed at its pin; the tie that held scan_out low before insertion is removed
+# each scan input gets a port buffer at its pin; each scan output is driven through an AND gate with scan_en, so
+# that it stays low in functional mode as the RTL ties it and no internal state shows at the port, which would
+# otherwise be unknown after reset wherever the last flop holds memory data
 proc pin_location {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {max([$box yMin], [[[ord::get_db_block] getCoreArea] yMin])}]]
@@ -138,11 +141,12 @@ foreach chain $chains {
     }
     odb::dbInst_destroy $driver
   }
-  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $shift_net
-  [$buffer findITerm X] connect $out_net
-  $buffer setLocation {*}[pin_location $out_port]
-  $buffer setPlacementStatus PLACED
+  set gate [odb::dbInst_create $block $out_gate "scan_out_gate_$index"]
+  [$gate findITerm A] connect $shift_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm X] connect $out_net
+  $gate setLocation {*}[pin_location $out_port]
+  $gate setPlacementStatus PLACED
 
   utl::report "scan chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index

@@ -20,6 +20,8 @@ check_floorplan       the core shrunk                                 utilizatio
 check_floorplan       a missing database                              cannot read PLACED_ODB
 lanes-check           the elaboration run at LANES = 4                the target fails, as it does when the check is gone
 cases                 one committed expected sample changed           diff -r names the changed file
+check_floorplan       pass_1's placement, sized before the freeze     the layout's core is not the frozen 10.08 11.34
+                                                                      1497.60 2094.12
 check_floorplan       one flop's SCD pin disconnected from its chain  chain 7 forks or breaks after 183 flops; 1 scan
                                                                       flops are on no chain
 scan-shift            two SCD connections swapped in a netlist copy   chain 2 ... reaches port scan_out[6]

@@ -73,6 +73,14 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # outline
+# fixed at RTL freeze, so the core and the die must be exactly the configured ones
+foreach {name box} [list CORE_AREA $core DIE_AREA $die] {
+  if {![regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(.+)$" $config -> value] || [llength $value] != 4} {
+    fail "$name is not set in $::env(FLOW_CONFIG)"
+  } elseif {[lmap coordinate $value {expr {round($coordinate * $dbu)}}] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    fail "the layout's [string tolower [string map {_AREA {}} $name]] is not the frozen $value"
+  }
+}
 set aspect [expr {double([$core dy]) / [$core dx]}]
 puts [format "core %.2f x %.2f um, height over width %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $aspect]
 if {abs($aspect - 1.4) > 0.01} {
@@ -215,7 +223,7 @@ if {$plain_flops} {
 }
 # chains
 # each chain is traced from its scan input through port and repair buffers, scan data pin by scan data pin, to
-# its scan output
+# its scan output gate
 proc buffered_loads {net} {
   set loads {}
   set pending [list $net]
@@ -224,7 +232,7 @@ proc buffered_loads {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
         lappend pending [[$inst findITerm X] getNet]
       } else {
         lappend loads $iterm

@@ -66,7 +66,8 @@ if {[llength $plain_flops]} {
 }
 
 # scan successors of a net
-# buffers and inverters are followed, so that a hold or repair buffer between Q and SCD stays on the chain.
+# buffers and inverters are followed, so that a hold or repair buffer between Q and SCD stays on the chain, and
+# so is the gate that passes each chain to its scan_out while scan_en is high.
 # every other load, and every output port but scan_out, is functional and ends the search
 proc successors {net polarity} {
   global kinds
@@ -87,7 +88,7 @@ proc successors {net polarity} {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend found [list flop [$inst getName] $polarity $depth]
         }
-      } elseif {$kind eq "buffer" || $kind eq "inverter"} {
+      } elseif {$kind eq "buffer" || $kind eq "inverter" || [string match scan_out_gate_* [$inst getName]]} {
         foreach output [$inst getITerms] {
           if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet] [expr {$kind eq "inverter" ? !$polarity : $polarity}] [expr {$depth + 1}]
