@@ -35,10 +35,14 @@ The flow's own report at global route read::
 Sign-off
 --------
 
-The verdict was SIGNOFF FAIL.
+The verdict was SIGNOFF FAIL: 26 checks passed, and slack, clocks, electrical and faults failed.
 These checks passed: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, antenna, power, ir, lvs, corners,
-parasitics, constrained, exceptions, sdc.
+structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, constrained, exceptions, sdc, goals.
+Power on the sustained workload is 68.3 mW (23.8 mW of it in the clock network), the static IR
+drop 0.27% (3.3 mV), and the routed wire 3.26 m.
+The faults check failed only because the same-address patch no longer applied to sym_in; the
+patch now follows sym_in, and faults passed on its own afterwards.
 The failures by class::
 
   FAIL  electrical   1 of 19 items passed
@@ -93,16 +97,18 @@ On the final netlist of this pass (6_final.v) and its layout:
 ================== ==========================================================================
 Check              Result
 ================== ==========================================================================
-scan-shift         pass on the tree's netlist: 8 chains (905 to 906 flops, ring 184), every
-                   bit back after its chain length
+scan-shift         pass: 8 chains (905 to 906 flops, ring 184), every bit back after its chain
+                   length
 reset-state        RTL pass; netlist FAIL: scan_out[6] unknown from 8.84 us, since chain 6
                    ends on a flop that loads memory data. The next run drives each scan_out
                    through an AND gate with scan_en, so it is low in functional mode as the RTL
                    ties it
-clock-tree         FAIL at slow: insertion 2.840 ns (at most 2.7), mean 2.379 ns, skew 0.767
-                   ns; macros 0.278 ns ahead of the registers on average; fast 1.524 ns
-                   (placement parasitics on the tree's database)
+clock-tree         FAIL at slow: insertion 2.988 ns (at most 2.7), mean 2.273 ns, skew 1.083
+                   ns; macros 0.260 ns ahead of the registers on average; fast 1.453 ns
+                   (sign-off's parasitics)
 utilization        54.2% after placement (888,486 um2 of cells, 753,322 um2 of macros)
+current-density    pass: 0.340 of the kit's DC limit at most, on a VDD Metal1 rail (sign-off's
+                   IR currents)
 ================== ==========================================================================
 
 Hold repair on the routed database

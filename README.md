@@ -11,37 +11,47 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![placed design](runs/place_4.png)
+![routed design](runs/pass_1.png)
 
-The picture is the placed design of run place_4, with north up.
+The picture is the routed design of run pass_1, with north up and fill cells left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
-The macro column stands against the east edge, shading is cell density, and orange outlines are
-the soft blockages at the channel mouths.
+The macro column stands against the east edge, with the memories' wrappers in the channels
+between the pairs; shading is cell density, and orange outlines are the soft blockages at the
+channel mouths.
 
 ## Status
 
 The design is **not signed off**.
-It is placed on its designed floorplan at the real clock, and the clock tree, routing, GDS and the
-whole sign-off run are the next work.
-signoff/pending lists what is open.
-A CI run of `.ci/run` on a clean clone of commit 6b45925 passed all eight of its steps.
+Run pass_1 took the frozen RTL through the flow to GDS and through the whole sign-off, which
+gave SIGNOFF FAIL: it passes DRC, LVS, routing, antennas, the grid, IR drop, power, gate-level
+simulation, equivalence and crossings, and fails setup, shift-mode hold, electrical limits and
+clock checks.
+signoff/pending lists every open item with its figure, and runs/pass_1.rst records the causes.
+The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 at sign-off; within 5% of 8.68 ns (-0.43 ns) after placement | -0.31 ns WNS, -2.22 ns TNS after placement | place_4 |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | -4.03 ns WNS, 206 endpoints, -264 ns TNS | pass_1 (sign-off) |
+| hold at slow and fast, both modes | 0 or more | -0.117 ns functional (fast, 56 endpoints); -1.78 ns in shift at the ring domain | pass_1 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_1 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | 293 slew, 91 capacitance and 7 fanout pins over | pass_1 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| planned size | about 31,000 placed cells | 54,683 placed instances (the plan's size corrected) | place_4 |
-| utilization at the floorplan | 53% | 53.0% (54% after placement) | place_4 |
-| outline | 1.4:1, long edge west | 1453 x 2034 um core (1.40) | place_4 |
-| routing congestion | no overflow before detailed routing | 2,482 overflow in a trial global route before the tree | grt_4 |
-| hold, clk_ring and clk_scan timing | 0 at slow and fast | not timed yet (no clock tree) | |
-| clk_core insertion delay | 2.7 ns at most | not built yet | |
-| static IR drop | 3% a rail | not measured yet | |
-| bit-identical output with the sky130 netlist | cycle for cycle | not run yet | |
-| equal flop and clock-gate counts before scan | equal | 6,523 and 56 (IHP) against 6,516 and 56 (sky130); the flat sky130 synthesis merges 7 equal flops | place_4, make sky130 |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_1 (sign-off) |
+| planned size | about 31,000 placed cells | 61,670 cells after routing, fill left out (the plan's size corrected to about 54,000 synthesized) | pass_1 |
+| utilization | 53% at the start | 54.2% after placement, 57% after routing | pass_1 |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um (pass_1 ran on 1470.72 x 2060.10) | design plan |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_1 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | 2.99 ns at slow (mean 2.27 ns, skew 1.08 ns), 1.45 ns at fast | pass_1, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.26 ns on average at slow | pass_1, make clock-tree |
+| static IR drop | 3% a rail | 0.27% (3.3 mV) on the workload's power | pass_1 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.34 of the limit at most (a VDD Metal1 rail) | pass_1, make current-density |
+| power on the sustained workload | | 68.3 mW | pass_1 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass | pass_1, make scan-shift |
+| no control output unknown after reset | none | RTL passes; netlist fails on scan_out[6] | pass_1, make reset-state |
+| bit-identical output with the sky130 netlist | cycle for cycle | see below | make sky130-compare |
+| equal flop and clock-gate counts before scan | equal | see below | make sky130-counts |
 
-Figures come from the runs named, recorded in runs/runs.rst, on the RTL of commit 53e6695
-(place_4) unless the row names another run.
+Figures come from the runs named, recorded in runs/runs.rst.
 
 ## Layout of the repository
 
@@ -63,8 +73,8 @@ Figures come from the runs named, recorded in runs/runs.rst, on the RTL of commi
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP SG13G2 and
-sky130 kits in `$PDK_ROOT`, Yosys with read_slang, OpenROAD, Verilator 5, Python 3 with NumPy, and
-GNU make.
+sky130 kits in `$PDK_ROOT`, Yosys with read_slang, OpenROAD, KLayout, Verilator 5, Icarus Verilog,
+Tcl, Python 3 with NumPy, and GNU make.
 
 ## Use
 
@@ -78,6 +88,21 @@ the bench, coverage and mutants. CI (`.ci/run`) then runs the flow through place
 (`make place`), the placed-design checks in both modes (`make check-placed`), the floorplan and scan
 targets (`make check-floorplan`) and `signoff run --early` on the placed database (`make early`).
 
-Other targets: `make synth`, `make floorplan`, `make place` (IHP flow, results in build/ihp),
-`make sky130` (the sky130 reference netlist), `make counts` (flops and clock gates of both
-netlists).
+`make signoff` rebuilds the design from a clean checkout to GDS (`make finish`, results in
+build/ihp), synthesizes the sky130 reference, runs the whole sign-off and then the project's own
+checks, and passes only on SIGNOFF PASS with every own check passing.
+It takes about two hours on eight threads.
+The own checks are also targets of their own:
+
+| Target | Check |
+|---|---|
+| `make scan-shift` | shifts a pattern through every chain of the final netlist (Icarus) |
+| `make reset-state` | four-state run after reset, RTL and final netlist, no control output unknown (Icarus) |
+| `make clock-tree` | clk_core insertion delay and skew at slow and fast, macros apart |
+| `make utilization` | placed cells and macros over the core |
+| `make current-density` | the grid's currents from sign-off's IR run against the kit's DC limits |
+| `make sky130-counts` | flops and clock gates of both netlists before scan |
+| `make sky130-compare` | the sustained workload on the final IHP and the sky130 netlists, cycle for cycle |
+
+Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (GDS), and `make eco`, the
+hold repair on the routed database as the flow variant eco.
