@@ -5,11 +5,12 @@ include flow/kit.mk
 include flow/flow.mk
 include scripts/netsim.mk
 include scripts/phys.mk
+include scripts/compare.mk
 
 SIGNOFF_CONFIG = signoff/fwdmod.toml
 PYTHON ?= python3
 
-.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 counts signoff clean
+.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 signoff clean
 
 # the test command of the project
 test: model-test cases lanes-check bench
@@ -42,18 +43,14 @@ ci-flow: place check-placed check-floorplan early
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# sky130 reference netlist and the flop and clock-gate counts of both netlists
+# sky130 reference netlist
 sky130:
 	yosys -c flow/sky130/synth.tcl
-
-counts: sky130
-	tclsh scripts/count_cells.tcl build/sky130/fwdmod_sky130.v
-	tclsh scripts/count_cells.tcl $(FLOW_RESULTS)/1_synth.v
 
 # the whole sign-off: the flow to GDS, the sky130 reference, the command, then the project's own checks, each run
 # whatever the others gave; only SIGNOFF PASS with every own check passing is a pass
 SIGNOFF_OUT = build/signoff/fwdmod
-OWN_CHECKS = scan-shift reset-state clock-tree utilization current-density
+OWN_CHECKS = scan-shift reset-state clock-tree utilization current-density sky130-counts sky130-compare
 
 signoff: finish sky130
 	mkdir -p build/signoff

@@ -511,14 +511,11 @@ total                          31,400         54,499
 Placement of run place_2 holds 53,808 instances (scan flops and ties included) at 54% of the
 1453 x 2034 um core, macros included.
 
-The sky130 reference, synthesized flat with the sky130 wrappers from the RTL of commit 53e6695
-(``make sky130``), has 37,136 cells, 6,516 flops and 56 clock gates.
-Its gate names are not kept per unit, so only the totals are given.
-The IHP netlist of place_3 (commit 670aa14, which differs from 53e6695 only in the spreader's
-sample gating) has 6,523 flops and 56 clock gates.
-The seven flops that differ come from the sky130 synthesis, which flattens the design and then
-merges equal registers.
-It merges the read-pending flags of the four history banks into one (three flops) and four
-first-stage rotator bits that are equal to others.
-The IHP synthesis is hierarchical and keeps them.
-Equal counts need the same flattening in both flows, which is still to be done.
+The sky130 reference (``make sky130``) is synthesized from the same RTL with the sky130 wrappers,
+keeping every module apart as the IHP flow does.
+A flat synthesis merged equal registers across modules in that kit alone (the read-pending flags
+of the history banks and four first-stage rotator bits), which cost seven flops.
+Both netlists have 6,523 flops and 56 clock gates before scan (``make sky130-counts``).
+On the sustained workload the final IHP netlist of pass_1 and the sky130 netlist give the same
+output, cycle for cycle, over core cycles 30 to 39,160 (4,323 valid samples) and ring cycles 15
+to 13,595 (``make sky130-compare``, Verilator, each from its own random start).

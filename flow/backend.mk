@@ -12,6 +12,9 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 
 # routing
+# the stock repair at global route took 21 minutes for hold alone, and its incremental route then ended
+# with congestion, so the routed database is repaired instead (make eco)
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/route.tcl
 
 # fill

@@ -16,28 +16,36 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# hold repair
-# the routed macro clock nets are slower than the tree's estimate, so the macro inputs miss hold; only new
-# buffers may move, and every net whose pins change is routed again
+# repair
+# slew, capacitance, setup and hold on extracted parasitics; only new and resized cells may move, and every net
+# whose pins changed or moved is routed again
 remove_fillers
-set placed_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -verbose
+repair_design_helper
+# no removal, pin swap or cloning, since those rewire cells that keep their master and their old wires
+repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 set changed_nets {}
-set added 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-    continue
-  }
-  if {[dict exists $placed_before [$inst getName]]} continue
-  incr added
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets $net 1 }
@@ -47,7 +55,7 @@ foreach net [dict keys $changed_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::report "eco: $added cells added, [dict size $changed_nets] nets routed again"
+utl::report "eco: [llength $changed] cells added or resized, [dict size $changed_nets] nets routed again"
 global_route -end_incremental
 check_placement -verbose
 

@@ -39,7 +39,33 @@ current-density       one Metal1 row of a current file set to 1 mA    FAIL 2.273
 current-density       one Via1 row set to 1 mA                        FAIL 2.500
 current-density       a column renamed, an empty field, a layer       a parse failure naming the file and line
                       renamed, an unknown net, an empty folder
+sky130-counts         the earlier flat sky130 synthesis               6,523 against 6,516, differ by 7
+sky130-counts         one clock gate renamed to an unknown cell       56 against 55
+sky130-compare        a trace with one out_q bit flipped              first core difference at cycle 25218
+sky130-compare        a sky130 netlist with one nand2 made a nor2     the bench fails; first core difference at cycle
+                      (lane 0 coefficient bit)                        13,224 (out_i fff6 against 0000)
+sky130-compare        a truncated log, a log without the trace        no BENCH PASS and the first missing line; FAIL
 ===================== =============================================== ==================================================
 
 The channel-mouth blockages are printed by check_floorplan but not held to a value.
 scan-shift also passes an inverted chain and reports it as inverted, which is intended.
+A sky130 netlist with one nand2 changed in the coefficient-write logic passed sky130-compare, since
+the workload never exercises that gate.
+
+Known weaknesses
+----------------
+
+- scan-shift follows only buffers, inverters and the scan output gates between chain flops, so a
+  lockup latch would show as a broken chain; it shifts only, with no capture cycle, and the scan
+  enable wiring is checked by the simulation alone.
+- reset-state runs Icarus, which drops the RTL's concurrent assertions, and checks only the
+  control outputs (sym_ready, out_valid, ring_out_valid, ring_out_first, scan_out).
+- sky130-compare runs Verilator, which is two-state: the sky130 memory's unknown read data after an
+  idle edge shows as random values, not as X. The cell models are derived copies with the timing
+  checks removed and 10 ps on every flop and latch output, written under build/.
+  Random start states fill each memory with one value in every word.
+- sky130-counts and count_cells.tcl count cells by name pattern, so a flop cell with a name that
+  no pattern knows would not be counted.
+- clock-tree measures rising edges only, and recognizes hold buffers by name.
+- current-density takes a wire's width from the widest grid shape that holds both ends of a
+  segment, which can only overstate density, and shares a via array's current evenly over its cuts.

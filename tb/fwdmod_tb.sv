@@ -361,6 +361,28 @@ module fwdmod_tb;
     end
   end
 
+  // optional output trace
+  // ring outputs are traced on their own clock, since sampling them on clk_core would compare delta order at coinciding edges
+  bit trace_on = 1'b0;
+
+  initial begin
+    trace_on = $test$plusargs("trace");
+  end
+
+  always @(negedge clk_core) begin
+    #0.001;
+    if (trace_on && checking && rst_core_n) begin
+      $display("trace core %0d %h %h %h %h", core_cycle, out_valid, out_i, out_q, sym_ready);
+    end
+  end
+
+  always @(negedge clk_ring) begin
+    #0.001;
+    if (trace_on && checking && rst_ring_n) begin
+      $display("trace ring %0d %h %h %h", ring_cycle, ring_out_valid, ring_out_first, ring_out_data);
+    end
+  end
+
   function automatic void check_sym_ready();
     if (core_since_release == 1 || core_since_release == 2) begin
       if (sym_ready !== 1'b0) begin

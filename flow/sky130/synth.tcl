@@ -15,12 +15,13 @@ foreach lib $sram_libs {
 
 # rtl
 set rtl_files [concat [lsort [glob rtl/*.sv]] [lsort [glob rtl/sky130/*.sv]]]
-read_slang --top fwdmod --ignore-assertions {*}$rtl_files
+read_slang --top fwdmod --keep-hierarchy --ignore-assertions {*}$rtl_files
 hierarchy -check -top fwdmod
 
 # generic synthesis
 # fsm recoding stays off so that both kits keep the registers of the rtl
-synth -top fwdmod -flatten -nofsm
+# no flattening, since the ihp flow keeps every module (SYNTH_HIERARCHICAL with no minimum keep size) and a flat netlist merges equal registers of different modules
+synth -top fwdmod -nofsm
 
 # flops named after their registers
 # no purge before this point, since opt_clean -purge lets an alias in the parent replace the register wire

@@ -48,8 +48,8 @@ The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL fre
 | power on the sustained workload | | 68.3 mW | pass_1 (sign-off) |
 | scan shift through every chain | all chains | 8 chains pass | pass_1, make scan-shift |
 | no control output unknown after reset | none | RTL passes; netlist fails on scan_out[6] | pass_1, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | see below | make sky130-compare |
-| equal flop and clock-gate counts before scan | equal | see below | make sky130-counts |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_1, make sky130-compare |
+| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
 
