@@ -453,8 +453,8 @@ Its clk_core input is fed the same way, earlier than the registers' mean by the 
 ring tree behind the mux (about 0.9 ns), so that in shift the ring flops are clocked with the
 core's.
 The constraints are read again once the tree is built, so that the port budgets count from the
-registers' mean arrival, and slew, capacitance and timing are repaired there at both corners,
-and again at global route.
+registers' mean arrival, and slew, capacitance and timing are repaired there at both corners.
+The routed database is repaired once more, on extracted parasitics, as a stage of its own.
 
 Scan chains
 ~~~~~~~~~~~
@@ -516,6 +516,6 @@ keeping every module apart as the IHP flow does.
 A flat synthesis merged equal registers across modules in that kit alone (the read-pending flags
 of the history banks and four first-stage rotator bits), which cost seven flops.
 Both netlists have 6,523 flops and 56 clock gates before scan (``make sky130-counts``).
-On the sustained workload the final IHP netlist of pass_1 and the sky130 netlist give the same
+On the sustained workload the final IHP netlists of pass_1 and pass_2 and the sky130 netlist give the same
 output, cycle for cycle, over core cycles 30 to 39,160 (4,323 valid samples) and ring cycles 15
 to 13,595 (``make sky130-compare``, Verilator, each from its own random start).

@@ -66,13 +66,6 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through a two-flop reset_sync in each domain"
 
-# the ring chain's last flop drives scan_out[7], which the functional constraints time on clk_core
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.*"]
-to = ["scan_out"]
-reason = "scan_out carries chain data, which is read only in shift, where both domains run on clk_core"
-
 # the two-port same-address assertion lives in mem_2p, where the bench cannot look
 [[fault]]
 patch = "tests/faults/same_address.patch"

@@ -11,9 +11,9 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![routed design](runs/pass_1.png)
+![routed design](runs/pass_2.png)
 
-The picture is the routed design of run pass_1, with north up and fill cells left out.
+The picture is the routed design of run pass_2, with north up and fill cells left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, with the memories' wrappers in the channels
 between the pairs; shading is cell density, and orange outlines are the soft blockages at the
@@ -22,33 +22,36 @@ channel mouths.
 ## Status
 
 The design is **not signed off**.
-Run pass_1 took the frozen RTL through the flow to GDS and through the whole sign-off, which
-gave SIGNOFF FAIL: it passes DRC, LVS, routing, antennas, the grid, IR drop, power, gate-level
-simulation, equivalence and crossings, and fails setup, shift-mode hold, electrical limits and
-clock checks.
-signoff/pending lists every open item with its figure, and runs/pass_1.rst records the causes.
+Two full passes took the frozen RTL through the flow to GDS and through the whole sign-off.
+The latest, pass_2, passes DRC, LVS, routing, antennas, the grid, IR drop, power, gate-level
+simulation, equivalence, coverage and mutants, and fails setup, hold by up to 0.16 ns, the
+electrical limits and the clock-pin slew, mostly from gates that drive long routed wires.
+The repair on the routed database that should close them (`make eco`) stops in its detailed
+route.
+signoff/pending lists every open item with its figure, and runs/pass_1.rst and runs/pass_2.rst
+record the causes.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | -4.03 ns WNS, 206 endpoints, -264 ns TNS | pass_1 (sign-off) |
-| hold at slow and fast, both modes | 0 or more | -0.117 ns functional (fast, 56 endpoints); -1.78 ns in shift at the ring domain | pass_1 (sign-off) |
-| clk_ring and clk_scan setup | 0 or more | met | pass_1 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | 293 slew, 91 capacitance and 7 fanout pins over | pass_1 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | -3.47 ns WNS, 171 endpoints, -152 ns TNS | pass_2 (sign-off) |
+| hold at slow and fast, both modes | 0 or more | -0.163 ns at slow (10 endpoints), -0.143 ns at fast (35, and 79 in shift) | pass_2 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_2 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | 379 slew, 115 capacitance and 8 fanout pins over | pass_2 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_1 (sign-off) |
-| planned size | about 31,000 placed cells | 61,670 cells after routing, fill left out (the plan's size corrected to about 54,000 synthesized) | pass_1 |
-| utilization | 53% at the start | 54.2% after placement, 57% after routing | pass_1 |
-| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um (pass_1 ran on 1470.72 x 2060.10) | design plan |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_1 (sign-off) |
-| clk_core insertion delay | 2.7 ns at most | 2.99 ns at slow (mean 2.27 ns, skew 1.08 ns), 1.45 ns at fast | pass_1, make clock-tree |
-| macros ahead of the registers | about 0.4 ns | 0.26 ns on average at slow | pass_1, make clock-tree |
-| static IR drop | 3% a rail | 0.27% (3.3 mV) on the workload's power | pass_1 (sign-off) |
-| DC current density of the grid | the kit's limits | 0.34 of the limit at most (a VDD Metal1 rail) | pass_1, make current-density |
-| power on the sustained workload | | 68.3 mW | pass_1 (sign-off) |
-| scan shift through every chain | all chains | 8 chains pass | pass_1, make scan-shift |
-| no control output unknown after reset | none | RTL passes; netlist fails on scan_out[6] | pass_1, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_1, make sky130-compare |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_2 (sign-off) |
+| planned size | about 31,000 placed cells | 61,556 cells after routing, fill left out (the plan's size corrected to about 54,000 synthesized) | pass_2 |
+| utilization | 53% at the start | 51.4% at the floorplan, 56.0% after routing | pass_2 |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_2 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_2 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | 2.81 ns at slow (mean 2.27 ns, skew 0.86 ns), 1.33 ns at fast | pass_2, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.31 ns on average at slow | pass_2, make clock-tree |
+| static IR drop | 3% a rail | 0.32% (3.9 mV) on the workload's power | pass_2 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.34 of the limit at most (pass_1); pass_2 not measured, the script stops | pass_1, make current-density |
+| power on the sustained workload | | 68.2 mW | pass_2 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass | pass_2, make scan-shift |
+| no control output unknown after reset | none | RTL and final netlist pass | pass_2, make reset-state |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_1 and pass_2, make sky130-compare |
 | equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
@@ -105,4 +108,5 @@ The own checks are also targets of their own:
 | `make sky130-compare` | the sustained workload on the final IHP and the sky130 netlists, cycle for cycle |
 
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (GDS), and `make eco`, the
-hold repair on the routed database as the flow variant eco.
+repair of slew, capacitance, setup and hold on the routed database as the flow variant eco, which
+stops in its detailed route for now (signoff/pending).
