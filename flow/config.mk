@@ -52,6 +52,10 @@ export MACRO_PLACE_HALO = 10 10
 # placement
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.62
+# repairs overfix slew and capacitance, since routed wires came out far longer than the placement
+# estimate (pass_2: 379 slew and 115 capacitance misses at sign-off)
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 # the channel fences converge long before the main region, and a smaller step keeps them from diverging
 export MAX_PLACE_STEP_COEF = 1.02
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl

@@ -17,18 +17,14 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # repair
-# slew, capacitance, setup and hold on extracted parasitics; only new and resized cells may move, and every net
-# whose pins changed or moved is routed again
+# slew, capacitance, setup and hold on extracted parasitics; only new and resized cells may move
 remove_fillers
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 repair_design_helper
-# no removal, pin swap or cloning, since those rewire cells that keep their master and their old wires
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap \
-  -skip_gate_cloning -verbose
+repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -44,23 +40,26 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-set changed_nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets $net 1 }
+# routing again
+# the incremental route of only the changed nets stopped with DRT-1010 on wires that it made to pins off the
+# track grid (macro and port pins), so every signal wire is routed again from a fresh global route
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-foreach net [dict keys $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-utl::report "eco: [llength $changed] cells added or resized, [dict size $changed_nets] nets routed again"
-global_route -end_incremental
+utl::report "eco: [llength $changed] cells added or resized, $rerouted nets routed again"
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+repair_antennas
 check_placement -verbose
 
-# detailed route of the changed nets
+# detailed route
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
