@@ -22,17 +22,20 @@ place_7   53e6695      placement    --         --         not run  --    not rou
 place_8   53e6695      global route --         --         not run  ~500  not routed   --        --      --
 pass_1    53e6695      sign-off     -4.03      -264       -1.78    0     0            0.984     61,670  57%
 pass_2    53e6695      sign-off     -3.47      -152       -0.163   0     0            0.983     61,556  56%
+eco_2     53e6695      sign-off (1) -1.82      -44.0      -0.098   0     0            --        --      --
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
 place_5 to place_8 and pass_1 use the RTL of 53e6695 with the flow of commits be297aa to 1ed2b94,
 and pass_2 the flow of 110d5d1;
 place_6 and place_7 stopped in placement.
+eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
+timing checks alone.
 From pass_1 on, slack, hold and area are sign-off's (extracted parasitics, worst mode and corner, setup
 TNS at slow); pass_1's hold is the shift mode's removal at slow, and its worst functional hold is
 -0.117 ns at fast.
 
 Records: place_1.rst, place_2.rst, place_3.rst, place_4.rst, grt_trial_4.rst (a trial global route of
 place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the first full pass),
-pass_2.rst (the second, on the frozen outline);
+pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database);
 the own checks' failing inputs are in checks.rst.

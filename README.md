@@ -26,18 +26,19 @@ Two full passes took the frozen RTL through the flow to GDS and through the whol
 The latest, pass_2, passes DRC, LVS, routing, antennas, the grid, IR drop, power, gate-level
 simulation, equivalence, coverage and mutants, and fails setup, hold by up to 0.16 ns, the
 electrical limits and the clock-pin slew, mostly from gates that drive long routed wires.
-The repair on the routed database that should close them (`make eco`) stops in its detailed
-route.
-signoff/pending lists every open item with its figure, and runs/pass_1.rst and runs/pass_2.rst
-record the causes.
+The repair on the routed database (`make eco`, run eco_2) brought setup from -3.47 ns to
+-1.82 ns and the slew misses from 379 to 122, and left 17 nets breaking an antenna rule; it
+has been signed off for layout and timing only.
+signoff/pending lists every open item with its figure, and runs/pass_1.rst, runs/pass_2.rst and
+runs/eco_2.rst record the causes.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | -3.47 ns WNS, 171 endpoints, -152 ns TNS | pass_2 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | -3.47 ns WNS, 171 endpoints, -152 ns TNS; -1.82 ns, 101 endpoints, -44 ns after the ECO | pass_2, eco_2 (sign-off) |
 | hold at slow and fast, both modes | 0 or more | -0.163 ns at slow (10 endpoints), -0.143 ns at fast (35, and 79 in shift) | pass_2 (sign-off) |
 | clk_ring and clk_scan setup | 0 or more | met | pass_2 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | 379 slew, 115 capacitance and 8 fanout pins over | pass_2 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | 379 slew, 115 capacitance and 8 fanout pins over; 122, 22 and 8 after the ECO | pass_2, eco_2 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
 | coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_2 (sign-off) |
 | planned size | about 31,000 placed cells | 61,556 cells after routing, fill left out (the plan's size corrected to about 54,000 synthesized) | pass_2 |
@@ -108,5 +109,5 @@ The own checks are also targets of their own:
 | `make sky130-compare` | the sustained workload on the final IHP and the sky130 netlists, cycle for cycle |
 
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (GDS), and `make eco`, the
-repair of slew, capacitance, setup and hold on the routed database as the flow variant eco, which
-stops in its detailed route for now (signoff/pending).
+repair of slew, capacitance, setup and hold on the routed database, routed again, as the flow
+variant eco (not yet clean of antenna violations; signoff/pending).
