@@ -31,6 +31,8 @@ and pass_2 the flow of 110d5d1;
 place_6 and place_7 stopped in placement.
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
+A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
+stage's hook gave ``[ERROR EST-0104] inconsistent parasitics state``; 692d284 takes that repair out.
 From pass_1 on, slack, hold and area are sign-off's (extracted parasitics, worst mode and corner, setup
 TNS at slow); pass_1's hold is the shift mode's removal at slow, and its worst functional hold is
 -0.117 ns at fast.
