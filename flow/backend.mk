@@ -8,13 +8,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+# the routed-database repair keeps some setup in hand for the wires that its route changes
+export ECO_SETUP_MARGIN = 0.1
 # the stock stage reports time paths from every input, which never ends behind the test-mode clock mux
 export SKIP_REPORT_METRICS = 1
 
 # routing
-# the stock repair at global route took 21 minutes for hold alone, and its incremental route then ended
-# with congestion, so the routed database is repaired instead (make eco)
-export SKIP_INCREMENTAL_REPAIR = 1
+# slew, capacitance and setup are repaired on the global route, hold on the routed database (make eco)
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route.tcl
 
 # fill

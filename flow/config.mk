@@ -35,6 +35,9 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# wire parasitics fitted to sign-off's extraction
+export LAYER_PARASITICS_FILE = flow/rc.tcl
+
 # floorplan
 # outline fixed at RTL freeze, from the first full pass: 888,486 um2 of placed cells and 753,322 um2 of
 # macros at 53%, 1.4:1
@@ -50,7 +53,7 @@ export PDN_TCL = flow/pdn.tcl
 export MACRO_PLACE_HALO = 10 10
 
 # placement
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 # repairs overfix slew and capacitance, since routed wires came out far longer than the placement
 # estimate (pass_2: 379 slew and 115 capacitance misses at sign-off)

@@ -2,6 +2,72 @@ source [file join [file dirname [info script]] ring_domain.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# leaf nets
+# the tree builder leaves the root of a small gated tree with 16 loads and hangs a few registers straight on
+# a trunk net hundreds of microns long (pass_2: 408 ps of clock slew at typical there), so a net with more
+# than eight loads, or one whose loads spread over more than 250 um, gets a buffer for each group of loads
+proc split_groups {loads} {
+  if {[llength $loads] <= 8 && ([llength $loads] == 1 || [spread $loads] <= 250000)} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1]] [split_groups [lrange $sorted $half end]]]
+}
+
+proc spread {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm; continue }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend sinks [list $iterm $x $y] }
+  }
+  if {$driver eq ""} continue
+
+  # registers on a trunk keep the trunk's other loads, and only they move to local buffers
+  if {[llength $loads] > 8} {
+    set groups [split_groups $loads]
+  } elseif {[llength $sinks] && [spread $loads] > 250000} {
+    set groups [split_groups $sinks]
+  } else {
+    continue
+  }
+  foreach group $groups {
+    set name split_[incr split_count]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+    set group_net [odb::dbNet_create $block clknet_$name]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    set xs {}
+    set ys {}
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $group_net
+      lappend xs [lindex $load 1]
+      lappend ys [lindex $load 2]
+    }
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+utl::report "leaf nets: $split_count clock buffers added"
+
 # timing after the tree
 # the stock repair after the tree is skipped, because the port budgets must first count from the registers'
 # mean clock arrival, which the constraints set only once they are read again with the tree built

@@ -10,11 +10,11 @@ OPENROAD_CHECK = openroad -no_splash -threads 8 -exit
 FLOW_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv))
 SYNTH_INPUTS = $(FLOW_CONFIG) $(FLOW_RTL) $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/floorplan.tcl flow/ring_domain.tcl flow/io.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.tcl flow/global_place.tcl flow/scan_chains.tcl
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/rc.tcl flow/place.tcl flow/global_place.tcl flow/scan_chains.tcl
 CTS_INPUTS = $(PLACE_INPUTS) flow/backend.mk flow/cts_macros.tcl flow/cts.tcl
-ROUTE_INPUTS = $(CTS_INPUTS) flow/route.tcl
+ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/route.tcl
 FINISH_INPUTS = $(ROUTE_INPUTS)
-ECO_INPUTS = $(FINISH_INPUTS) flow/eco.tcl
+ECO_INPUTS = $(FINISH_INPUTS) flow/eco.tcl constraints/shift.sdc
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fwdmod/eco
 inputs_hash = $(shell cat $(1) | sha1sum | cut -c1-40)
 stale = $(if $(filter $(call inputs_hash,$(2)),$(shell cat $(FLOW_RESULTS)/.$(1).hash 2>/dev/null)),,$(ORFS) clean_$(1))
@@ -51,12 +51,15 @@ finish: route
 	$(ORFS) finish
 	$(call stamp,finish,$(FINISH_INPUTS))
 
-# hold repair on the routed database, finished and streamed as the flow variant eco
+# repair on the routed database with sign-off's parasitics: shift hold, then function mode, routed again,
+# finished and streamed as the flow variant eco
 eco: finish
 	$(if $(filter $(call inputs_hash,$(ECO_INPUTS)),$(shell cat $(ECO_RESULTS)/.eco.hash 2>/dev/null)),,rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/fwdmod/eco $(FLOW_WORK)/reports/ihp-sg13g2/fwdmod/eco $(FLOW_WORK)/objects/ihp-sg13g2/fwdmod/eco)
 	test -f $(ECO_RESULTS)/6_final.gds || { \
 	  mkdir -p $(ECO_RESULTS) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
-	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  cp constraints/shift.sdc $(ECO_RESULTS)/shift.sdc && \
+	  ECO_MODE=shift $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift run && \
+	  ECO_MODE=func $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds; }
 	echo $(call inputs_hash,$(ECO_INPUTS)) > $(ECO_RESULTS)/.eco.hash
 

@@ -79,3 +79,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 6.0
+
+# outline fixed at RTL freeze: 53% utilization, 1.4:1, die 1507.68 x 2105.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 3174400

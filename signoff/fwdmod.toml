@@ -4,7 +4,7 @@ patience = 4
 
 # the routed database as the flow left it (base), or after the hold repair on it (eco)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/ihp/results/ihp-sg13g2/fwdmod/base/1_2_yosys.v"
