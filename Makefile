@@ -3,9 +3,11 @@ export TMPDIR ?= /tmp
 
 include flow/kit.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/netsim.mk
 include scripts/phys.mk
 include scripts/compare.mk
+include scripts/rc.mk
 
 SIGNOFF_CONFIG = signoff/fwdmod.toml
 PYTHON ?= python3

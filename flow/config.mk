@@ -53,7 +53,9 @@ export PDN_TCL = flow/pdn.tcl
 export MACRO_PLACE_HALO = 10 10
 
 # placement
-export GPL_TIMING_DRIVEN = 1
+# no timing-driven placement: with it the fenced channel regions diverged (GPL-0307), both when its repair
+# was kept (8,099 cells added at an overflow of 0.63) and when it only weighted nets (runs pass_4a, pass_4b)
+export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.62
 # repairs overfix slew and capacitance, since routed wires came out far longer than the placement
 # estimate (pass_2: 379 slew and 115 capacitance misses at sign-off)
