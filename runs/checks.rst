@@ -39,6 +39,12 @@ current-density       one Metal1 row of a current file set to 1 mA    FAIL 2.273
 current-density       one Via1 row set to 1 mA                        FAIL 2.500
 current-density       a column renamed, an empty field, a layer       a parse failure naming the file and line
                       renamed, an unknown net, an empty folder
+current-density       largest VDD Metal1 current times ten            FAIL: current density 3.248 of the kit's DC
+                      (make current-density-bad, eco_2)               limit
+current-density       one VDD row cut after four fields               FAIL: 1 segment that cannot be read, with file
+                                                                      and line
+current-density       one VDD row moved 5 mm west                     FAIL: 1 segment on no shape of the layout
+current-density       pass_2's currents on pass_1's layout            FAIL: 142186 segments on no shape of the layout
 sky130-counts         the earlier flat sky130 synthesis               6,523 against 6,516, differ by 7
 sky130-counts         one clock gate renamed to an unknown cell       56 against 55
 sky130-compare        a trace with one out_q bit flipped              first core difference at cycle 25218
@@ -67,5 +73,14 @@ Known weaknesses
 - sky130-counts and count_cells.tcl count cells by name pattern, so a flop cell with a name that
   no pattern knows would not be counted.
 - clock-tree measures rising edges only, and recognizes hold buffers by name.
-- current-density takes a wire's width from the widest grid shape that holds both ends of a
-  segment, which can only overstate density, and shares a via array's current evenly over its cuts.
+- current-density takes a wire's width from the widest grid shape at each end of a segment and
+  keeps the smaller, which can understate density where the shapes overlap over less than that
+  width, and shares a via array's current evenly over its cuts.
+  A segment into a cell's supply pin is judged on the pin's own width (0.20 to 0.26 um), although
+  the rail beside it carries current too, which overstates it; on pass_2 and eco_2 such a segment
+  is the worst figure.
+  TopMetal1 shows no current, since sign-off feeds each net over its whole TopMetal1 pins.
+  A layout that differs from the one whose currents are read is caught only where its shapes differ.
+- current-density stopped on pass_2 because the make rule took the flow's base database (then
+  pass_1's) instead of the layout that sign-off solved; the rule now takes sign-off's layout unless
+  ODB is given.

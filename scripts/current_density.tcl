@@ -104,17 +104,22 @@ proc widest {ids} {
 
 proc keep_worst {key ratio milliamps size place} {
   global worst
-  if {![dict exists $worst $key]} { dict set worst $key {0 -1 0 {} {}} }
-  set entry [dict get $worst $key]
-  lset entry 0 [expr {[lindex $entry 0] + 1}]
-  if {$ratio > [lindex $entry 1]} { set entry [list [lindex $entry 0] $ratio $milliamps $size $place] }
-  dict set worst $key $entry
+  if {![dict exists $worst $key]} { dict set worst $key {-1 0 {} {}} }
+  if {$ratio > [lindex [dict get $worst $key] 0]} { dict set worst $key [list $ratio $milliamps $size $place] }
 }
 
+proc without_cells {ids} {
+  global boxes
+  return [lmap id $ids {expr {[lindex $boxes($id) 1] ne "cell" ? $id : [continue]}}]
+}
+
+set decimal {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$}
 set current_columns {{Node0 Layer} {Node0 X location} {Node0 Y location} {Node1 Layer} {Node1 X location} {Node1 Y location} Current}
 set files [lsort [glob -nocomplain -directory $::env(SIGNOFF_OUT)/ir *.current.csv]]
 if {![llength $files]} { error "current_density: no ir/*.current.csv in $::env(SIGNOFF_OUT)" }
 
+set faults {}
+set layer_worst {}
 set worst_overall 0.0
 foreach file $files {
   set stem [string range [file tail $file] 0 end-[string length .current.csv]]
@@ -166,11 +171,11 @@ foreach file $files {
     }
   }
 
-  # elements
+  # segments
+  # a segment's current is judged where it is read, a via's once its rows are summed
   set worst {}
+  set segments {}
   set through {}
-  set links 0
-  set link_current 0.0
   set line 1
   set channel [open $file]
   if {[gets $channel header] < 0 || [split $header ,] ne $current_columns} {
@@ -179,13 +184,14 @@ foreach file $files {
   }
   set rows [split [string trimright [read $channel] "\n"] "\n"]
   close $channel
+  if {![llength $rows]} { error "current_density: $file holds no segment" }
   foreach row $rows {
     incr line
     set fields [split $row ,]
     lassign $fields layer0 x0 y0 layer1 x1 y1 current
-    if {[llength $fields] != 7 || ![string is double -strict $x0] || ![string is double -strict $y0] ||
-        ![string is double -strict $x1] || ![string is double -strict $y1] || ![string is double -strict $current]} {
-      error "current_density: $file line $line: \"$row\""
+    if {[llength $fields] != 7 || [llength [lmap value [list $x0 $y0 $x1 $y1 $current] {expr {[regexp $decimal $value] ? [continue] : $value}}]]} {
+      dict lappend faults "that cannot be read" "$file line $line: \"$row\""
+      continue
     }
     set x0 [expr {round($x0 * $dbu)}]
     set y0 [expr {round($y0 * $dbu)}]
@@ -198,13 +204,17 @@ foreach file $files {
     if {$layer0 ne $layer1} {
       set lower [$tech findLayer $layer0]
       set upper [$tech findLayer $layer1]
-      if {$lower eq "NULL" || $upper eq "NULL"} { error "current_density: $file line $line: unknown layer in \"$row\"" }
+      if {$lower eq "NULL" || $upper eq "NULL"} {
+        dict lappend faults "that cannot be read" "$file line $line: unknown layer in \"$row\""
+        continue
+      }
       if {[$lower getRoutingLevel] > [$upper getRoutingLevel]} {
         lassign [list $lower $upper $x0 $y0 $x1 $y1] upper lower x1 y1 x0 y0
       }
       set cut [$lower getUpperLayer]
       if {$cut eq "NULL" || [$cut getUpperLayer] ne $upper} {
-        error "current_density: $file line $line: $layer0 and $layer1 are not neighbours"
+        dict lappend faults "that cannot be read" "$file line $line: $layer0 and $layer1 are not neighbours"
+        continue
       }
       # the solver joins a via to the nearest node of each shape, which can lie outside the via itself
       set lower_shapes [boxes_at [$lower getName] $x0 $y0]
@@ -218,37 +228,47 @@ foreach file $files {
           set nearest $distance
         }
       }
-      if {$id eq ""} { error "current_density: $file line $line: no [$cut getName] via of $stem joins \"$row\"" }
+      if {$id eq ""} {
+        dict lappend faults "on no shape of the layout" "$file line $line: no [$cut getName] via of $stem joins \"$row\""
+        continue
+      }
+      dict incr segments [list [$cut getName] via]
       dict set through $id [expr {([dict exists $through $id] ? [dict get $through $id] : 0.0) + $current}]
       continue
     }
 
     # wires, from the shapes that hold the nodes
-    # a link into a cell's own supply pin is left out, since that metal belongs to the cell
-    set first {}
-    set second {}
-    set in_cell 0
-    foreach {points ids} [list first [boxes_at $layer0 $x0 $y0] second [boxes_at $layer0 $x1 $y1]] {
-      foreach id $ids {
-        if {[lindex $boxes($id) 1] eq "cell"} { set in_cell 1 } else { lappend $points $id }
-      }
+    # grid and macro shapes are used where both nodes lie on them. A node on a cell's supply pin alone, as in the
+    # solver's links from the rail into a cell, is judged on the pin's own metal, which is narrower than the rail.
+    set first [boxes_at $layer0 $x0 $y0]
+    set second [boxes_at $layer0 $x1 $y1]
+    if {![llength $first] || ![llength $second]} {
+      dict lappend faults "on no shape of the layout" "$file line $line: no shape of $stem holds \"$row\""
+      continue
+    }
+    set in_cell 1
+    if {[llength [without_cells $first]] && [llength [without_cells $second]]} {
+      set first [without_cells $first]
+      set second [without_cells $second]
+      set in_cell 0
     }
     set shared [lmap id $first {expr {$id in $second ? $id : [continue]}}]
     if {[llength $shared]} {
       set width [widest $shared]
       set owners $shared
-    } elseif {[llength $first] && [llength $second]} {
+    } else {
       set width [expr {min([widest $first], [widest $second])}]
       set owners [concat $first $second]
-    } elseif {$in_cell} {
-      incr links
-      set link_current [expr {max($link_current, $current)}]
-      continue
-    } else {
-      error "current_density: $file line $line: no shape of $stem holds \"$row\""
     }
     if {![dict exists $limits $layer0]} { error "current_density: $layer0 has no DCCURRENTDENSITY in $::env(TECH_LEF)" }
-    set kind [expr {[llength [lmap id $owners {expr {[lindex $boxes($id) 1] eq "macro" ? 1 : [continue]}}]] ? "macro pin" : "wire"}]
+    if {$in_cell} {
+      set kind "cell pin"
+    } elseif {"macro" in [lmap id $owners {lindex $boxes($id) 1}]} {
+      set kind "macro pin"
+    } else {
+      set kind "wire"
+    }
+    dict incr segments [list $layer0 $kind]
     set ratio [expr {$current * 1e3 / ([dict get $limits $layer0] * double($width) / $dbu)}]
     keep_worst [list $layer0 $kind] $ratio [expr {$current * 1e3}] [format "%.2f um" [expr {double($width) / $dbu}]] $place
   }
@@ -260,27 +280,45 @@ foreach file $files {
     set place [format "%.2f %.2f" [expr {($xmin + $xmax) / 2.0 / $dbu}] [expr {($ymin + $ymax) / 2.0 / $dbu}]]
     keep_worst [list $cut via] $ratio [expr {$current * 1e3}] [expr {$cuts == 1 ? "1 cut" : "$cuts cuts"}] $place
   }
-  if {![dict size $worst]} { error "current_density: $file holds no element of the grid" }
 
-  # table
+  # table of the net
   puts "$stem, from $file"
-  puts [format "%-10s %-9s %9s %10s %10s %9s %7s  %s" layer kind elements "worst mA" size "limit mA" ratio "at um"]
-  set net_worst {0 nowhere}
-  foreach key [lsort -index 0 [dict keys $worst]] {
+  puts [format "%-10s %-9s %9s %10s %10s %9s %7s  %s" layer kind segments "worst mA" size "limit mA" ratio "at um"]
+  set judged 0
+  foreach key [lsort [dict keys $worst]] {
     lassign $key layer kind
-    lassign [dict get $worst $key] count ratio milliamps size place
+    lassign [dict get $worst $key] ratio milliamps size place
+    set count [dict get $segments $key]
+    incr judged $count
     set limit [dict get $limits $layer]
     puts [format "%-10s %-9s %9d %10.4f %10s %9.3f %7.3f  %s" $layer $kind $count $milliamps $size [expr {$limit * [lindex $size 0]}] $ratio $place]
-    if {$ratio > [lindex $net_worst 0]} { set net_worst [list $ratio "$layer $kind at $place"] }
+    if {![dict exists $layer_worst $layer] || $ratio > [lindex [dict get $layer_worst $layer] 0]} {
+      dict set layer_worst $layer [list $ratio "$stem $kind at $place"]
+    }
+    set worst_overall [expr {max($worst_overall, $ratio)}]
   }
-  puts [format "%d links to instance supply pins, up to %.4f mA, are the cells' own metal and not judged" $links [expr {$link_current * 1e3}]]
-  puts [format "worst on %s: %.3f of the limit, %s" $stem {*}$net_worst]
+  set missed [expr {[llength $rows] - $judged}]
+  puts [format "%d of %d segments judged, %d not" $judged [llength $rows] $missed]
   puts ""
-  set worst_overall [expr {max($worst_overall, [lindex $net_worst 0])}]
 }
 
+# worst per layer
+puts [format "%-10s %7s  %s" layer ratio where]
+foreach layer [lsort [dict keys $layer_worst]] {
+  lassign [dict get $layer_worst $layer] ratio where
+  puts [format "%-10s %7.3f  %s" $layer $ratio $where]
+}
+puts ""
+
+set failed 0
+dict for {kind texts} $faults {
+  puts "FAIL: [llength $texts] [expr {[llength $texts] == 1 ? "segment" : "segments"}] $kind, so the grid is not fully checked"
+  foreach text [lrange $texts 0 4] { puts "  $text" }
+  set failed 1
+}
 if {$worst_overall > $ratio_limit} {
   puts [format "FAIL: current density %.3f of the kit's DC limit" $worst_overall]
-  exit 1
+  set failed 1
 }
+if {$failed} { exit 1 }
 puts [format "current_density: worst %.3f of the kit's DC limit" $worst_overall]

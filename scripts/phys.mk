@@ -20,7 +20,14 @@ else
 clock_tree_spef = $(SPEF)
 clock_tree_odb = $(or $(ODB),$(FLOW_RESULTS)/6_final.odb)
 endif
-current_density_odb = $(if $(filter undefined,$(origin ODB)),$(SIGNOFF_OUT)/layout/final.odb,$(ODB))
+
+# the currents are matched against the layout that signoff solved them on, unless ODB is given
+# the choice is made while parsing, because ODB gets a default below
+ifeq ($(origin ODB),undefined)
+current_density_odb = $(SIGNOFF_OUT)/layout/final.odb
+else
+current_density_odb = $(ODB)
+endif
 ODB ?= $(FLOW_RESULTS)/6_final.odb
 
 # inputs are copied first, since the flow and signoff rewrite their own folders
@@ -34,7 +41,7 @@ CORNER=$(1) LIBERTY_FILES="$($(1)_liberty)" SDC_FILE=constraints/func.sdc IHP_PL
 $(OPENROAD_PHYS) scripts/clock_tree.tcl 2>&1 | tee $(PHYS_WORK)/clock_tree/$(1).log
 endef
 
-.PHONY: clock-tree utilization current-density
+.PHONY: clock-tree utilization current-density current-density-bad
 
 # both corners run, so that the fast figure is printed when slow fails
 clock-tree:
@@ -55,3 +62,29 @@ current-density:
 	cp $(current_density_odb) $(PHYS_WORK)/current_density/
 	set -o pipefail; SIGNOFF_OUT=$(SIGNOFF_OUT) ODB=$(PHYS_WORK)/current_density/$(notdir $(current_density_odb)) \
 	  TECH_LEF=$(IHP_TECH_LEF) $(OPENROAD_PHYS) scripts/current_density.tcl 2>&1 | tee $(PHYS_WORK)/current_density/current_density.log
+
+# bad inputs made from signoff's VDD currents, each of which the check must fail: the largest Metal1 current
+# times ten (over), one row cut after four fields (unread), one row moved 5 mm west of the die (lost)
+current_density_bad = $(PHYS_WORK)/current_density_bad
+current_density_currents = $(SIGNOFF_OUT)/ir/VDD.current.csv
+expect_over = FAIL: current density
+expect_unread = FAIL: 1 segment that cannot be read
+expect_lost = FAIL: 1 segment on no shape of the layout
+
+current-density-bad:
+	rm -rf $(current_density_bad) && mkdir -p $(current_density_bad)/{over,unread,lost}/ir
+	cp $(current_density_odb) $(current_density_bad)/
+	line=$$(awk -F, 'NR > 1 && $$1 == "Metal1" && $$4 == "Metal1" { current = $$7 < 0 ? -$$7 : $$7; if (current > top) { top = current; line = NR } } END { print line }' $(current_density_currents)) && \
+	awk -F, -v OFS=, -v line=$$line 'NR == line { $$7 = $$7 * 10 } 1' $(current_density_currents) >$(current_density_bad)/over/ir/VDD.current.csv
+	awk -F, -v OFS=, 'NR == 1000 { NF = 4 } 1' $(current_density_currents) >$(current_density_bad)/unread/ir/VDD.current.csv
+	awk -F, -v OFS=, 'NR == 1000 { $$2 -= 5000; $$5 -= 5000 } 1' $(current_density_currents) >$(current_density_bad)/lost/ir/VDD.current.csv
+	status=0; \
+	for input in over unread lost; do \
+	  SIGNOFF_OUT=$(current_density_bad)/$$input ODB=$(current_density_bad)/$(notdir $(current_density_odb)) \
+	    TECH_LEF=$(IHP_TECH_LEF) $(OPENROAD_PHYS) scripts/current_density.tcl >$(current_density_bad)/$$input.log 2>&1 \
+	    && { echo "$$input: the check passed"; status=1; continue; }; \
+	  case $$input in over) expect="$(expect_over)";; unread) expect="$(expect_unread)";; lost) expect="$(expect_lost)";; esac; \
+	  grep -q "^$$expect" $(current_density_bad)/$$input.log || { echo "$$input: no line \"$$expect\""; status=1; continue; }; \
+	  echo "$$input: failed as expected"; grep -A1 "^FAIL" $(current_density_bad)/$$input.log; \
+	done; \
+	exit $$status

@@ -2,7 +2,7 @@ include = "signoff/fwdmod.limits.toml"
 design = "design.json"
 patience = 4
 
-# the routed database as the flow left it (base), or after the hold repair on it (eco)
+# the routed database after the repair on it with sign-off's parasitics (eco), or as the flow left it (base)
 [vars]
 variant = "eco"
 
