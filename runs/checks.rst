@@ -84,3 +84,49 @@ Known weaknesses
 - current-density stopped on pass_2 because the make rule took the flow's base database (then
   pass_1's) instead of the layout that sign-off solved; the rule now takes sign-off's layout unless
   ODB is given.
+
+Reset cases of the testbench
+----------------------------
+
+The runs test=resets (seeds 1 and 7) and test=transfer (seed 2) cover each reset alone in
+mid-traffic, an access in the first cycle after each reset ends, the 75 ns minimum length alone,
+together and staggered by 0 to 150 ns, five rounds from a random start state with the assertion
+spread over 550 ns (so both clocks' phases vary), and sweeps of the core reset, the ring reset and
+both in either order across every cycle of a ring-to-core transfer, stopped and running.
+Each new check was seen to fire on a changed copy of the RTL in a scratch folder:
+
+======================================================= ===============================================
+Changed RTL or expectation                              Check that fired
+======================================================= ===============================================
+ring_node never aborts on a core reset                  LOADED bit or SEED set after a core reset;
+                                                        a running transfer reported done, not aborted
+cfg_regs drops a taken write on a ring reset            ring reset after the core took the write: old
+                                                        value read
+ring sees the core's release two clk_ring cycles late   first packet after release: core in reset
+read_data_q not cleared by a ring reset                 first read after a ring reset returns data
+byte-1 status ignores the core reset                    byte 1 during a core reset returned accepted
+seeds of users 16 to 31 kept through a core reset       the register check after a core reset
+run bit cleared by a ring reset                         configuration kept through a ring reset
+sym_ready gated by the ring reset                       sym_ready low in a ring-only round
+sym_ready one edge late                                 first word not at the 4th clk_core edge
+FIFO write pointers kept through a reset                FIFO not emptied
+======================================================= ===============================================
+
+Weaknesses of these cases:
+
+- The specification states no outcome for a packet accepted before a core reset whose last byte
+  arrives after the release; the bench accepts it applied once with its own data, or not at all.
+- The specification allows up to three clk_ring cycles after a core release, and the bench requires
+  acceptance with byte 1 at the 4th edge, so a design one stage slower than the RTL would pass.
+- The bound after which a write counts as taken by the core (the clk_ring edge after byte 11, then
+  six clk_core periods) is derived, not stated.
+- "Aborted" is checked only 2 to 30 ns after byte 11 when stopped, and before the frame boundary when
+  running; in the RTL a completion in the same clk_ring cycle wins over the abort, so a core reset in
+  the last ring cycle before completion can report done, and that window is not checked.
+- A repeated write with the same data after a ring reset cannot be seen at the ports.
+- Output values across a core reset are checked for zero output, out_valid timing and the held value,
+  not against the model.
+- In the CI seeds the check of byte 1 during a core reset in the random rounds is not armed (the
+  fixed core-reset round covers that case), and the rule that a write must land in a ring-only round
+  arms only in seed 7.
+

@@ -343,14 +343,18 @@ module fwdmod_tb;
   logic [32:0] case_expected [0:65535];
 
   // outputs are judged a picosecond after the falling edge, once any reset applied at that edge has acted
+  // a reset asserted within that picosecond is judged from the next falling edge on
+  bit core_reset_at_edge = 1'b0;
+
   always @(negedge clk_core) begin
+    core_reset_at_edge = !rst_core_n;
     #0.001;
     if (checking) begin
       if (!rst_core_n) begin
-        if (out_valid !== 1'b0 || out_i !== 16'h0 || out_q !== 16'h0) begin
+        if (core_reset_at_edge && (out_valid !== 1'b0 || out_i !== 16'h0 || out_q !== 16'h0)) begin
           fail($sformatf("outputs during core reset: out_valid %b out_i %h out_q %h, expected all zero (interface, Resets: outputs 0)", out_valid, out_i, out_q));
         end
-        if (sym_ready !== 1'b0) begin
+        if (core_reset_at_edge && sym_ready !== 1'b0) begin
           fail("sym_ready high during core reset (interface, Resets: sym_ready low)");
         end
         last_output = '0;
@@ -445,11 +449,16 @@ module fwdmod_tb;
   longint      sym_first_take_after_reset = -1;
   bit          sym_ready_prev = 1'b0;
   bit          sym_reset_before_edge = 1'b0;
+  bit          sym_reset_after_edge = 1'b0;
 
+  // a reset between a rising edge and the falling edge that books its word leaves that word
+  // taken before the reset
   always @(negedge rst_core_n) begin
     sym_first_take_after_reset = -1;
     if (!clk_core) begin
       sym_reset_before_edge = 1'b1;
+    end else begin
+      sym_reset_after_edge = 1'b1;
     end
   end
 
@@ -459,11 +468,12 @@ module fwdmod_tb;
       void'(sym_queue.pop_front());
       sym_taken++;
       sym_last_take = core_cycle;
-      if (sym_first_take_after_reset < 0) begin
+      if (sym_first_take_after_reset < 0 && !sym_reset_after_edge) begin
         sym_first_take_after_reset = core_cycle;
       end
     end
     sym_reset_before_edge = 1'b0;
+    sym_reset_after_edge = 1'b0;
     if (sym_queue.size() > 0) begin
       sym_user = sym_queue[0][36:32];
       sym_data = sym_queue[0][31:0];
@@ -537,11 +547,14 @@ module fwdmod_tb;
     parse_position = 12;
   end
 
+  bit ring_reset_at_edge = 1'b0;
+
   always @(negedge clk_ring) begin
+    ring_reset_at_edge = !rst_ring_n;
     #0.001;
     if (checking) begin
       if (!rst_ring_n) begin
-        if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h0 || ring_out_first !== 1'b0) begin
+        if (ring_reset_at_edge && (ring_out_valid !== 1'b0 || ring_out_data !== 8'h0 || ring_out_first !== 1'b0)) begin
           fail($sformatf("ring outputs during ring reset: valid %b first %b data %h, expected all low (interface, Resets: nothing forwarded)",
                          ring_out_valid, ring_out_first, ring_out_data));
         end
@@ -658,6 +671,10 @@ module fwdmod_tb;
     end
     ring_idle(3);
 
+    // bytes sampled just before this packet may still leave ahead of it
+    while (ring_forwarded.size() > 0 && !ring_forwarded[0][8]) begin
+      void'(ring_forwarded.pop_front());
+    end
     if (ring_forwarded.size() >= 2 && ring_forwarded[0][8] && !ring_forwarded[1][8]) begin
       reply.status_seen = 1'b1;
       reply.status = ring_forwarded[1][7:0];
@@ -1939,24 +1956,445 @@ module fwdmod_tb;
     int kinds [8] = '{0, 1, 0, 1, 2, 3, 0, 2};
     bit minimum [8] = '{0, 0, 1, 1, 1, 1, 0, 0};
     int variants [8] = '{0, 0, 0, 0, 0, 0, 1, 0};
+    int order [5] = '{0, 1, 2, 3, 4};
+    int swap;
+    int other;
     for (int round = 0; round < 8; round++) begin
       reset_round(kinds[round], minimum[round], variants[round]);
+    end
+    for (int i = 4; i > 0; i--) begin
+      other = random_range(0, i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    for (int round = 0; round < 5; round++) begin
+      random_round(order[round]);
+    end
+  endtask
+
+  // resets from a random start state, at the minimum length and a random phase of both clocks
+  real         core_assert_time = -1.0;
+  real         core_release_time = -1.0;
+  real         ring_assert_time = -1.0;
+  int          ring_after_core_release = 0;
+  bit          flush_on_core_reset = 1'b0;
+  logic [63:0] list_value [0:127];
+
+  always @(negedge rst_core_n) begin
+    core_assert_time = $realtime;
+    if (flush_on_core_reset) begin
+      traffic_stop = 1'b1;
+      core_reset_flush();
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    core_release_time = $realtime;
+  end
+
+  always @(negedge rst_ring_n) begin
+    ring_assert_time = $realtime;
+  end
+
+  always @(posedge clk_ring) begin
+    if (!rst_core_n) begin
+      ring_after_core_release = 0;
+    end else if (ring_after_core_release < 1000000) begin
+      ring_after_core_release++;
+    end
+  end
+
+  // CTRL, STATUS, ACTIVE, LOADED, UNDERRUN, OVERFLOW, then BINMAP and SEED of every user
+  localparam int REGISTER_COUNT = 70;
+
+  function automatic void register_list();
+    list_address[0] = ADDR_CTRL;
+    list_address[1] = ADDR_STATUS;
+    list_address[2] = ADDR_ACTIVE;
+    list_address[3] = ADDR_LOADED;
+    list_address[4] = ADDR_UNDERRUN;
+    list_address[5] = ADDR_OVERFLOW;
+    for (int user = 0; user < 32; user++) begin
+      list_address[6 + user] = ADDR_BINMAP + 16'(user);
+      list_address[38 + user] = ADDR_SEED + 16'(user);
+    end
+  endfunction
+
+  task automatic read_register_list(input string label, input int count);
+    reply_t reply;
+    for (int i = 0; i <= count; i++) begin
+      ring_transfer(1'b1, (i < count) ? list_address[i] : ADDR_CTRL, 64'h0, reply);
+      if (i > 0) begin
+        if (!reply.status[3] || reply.status[5:4] != RESULT_DONE) begin
+          fail($sformatf("%s: read of 0x%04h completed with %s (read flag %0d), expected done", label, list_address[i - 1],
+                         result_name(reply.status[5:4]), reply.status[3]));
+        end
+        list_value[i - 1] = reply.data;
+      end
+    end
+  endtask
+
+  // words only for users that cannot become active, so sym_ready never has a reason to fall
+  task automatic flood_symbols(input logic [31:0] users);
+    int user;
+    traffic_running = 1'b1;
+    while (!traffic_stop) begin
+      user = random_range(0, 31);
+      if (users[user] && sym_queue.size() < 4) begin
+        sym_push(user, random32());
+      end
+      core_wait(random_range(1, 30));
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic random_round(input int kind);
+    logic [63:0] previous [0:REGISTER_COUNT - 1];
+    logic [63:0] value;
+    logic [63:0] expected;
+    logic [63:0] crossed_seed;
+    logic [63:0] first_seed;
+    logic [31:0] flood_users;
+    logic [15:0] crossed_address;
+    logic [8:0]  raw [12];
+    logic [7:0]  raw_hop;
+    logic [1:0]  raw_code;
+    logic [4:0]  bin;
+    real         byte_time [12];
+    real         delay;
+    real         stagger;
+    reply_t      reply;
+    longint      strobe;
+    int          result;
+    int          user_a;
+    int          user_b;
+    int          flood_user;
+    int          flood_words;
+    int          crossed_user;
+    int          first_user;
+    int          index;
+    bit          core_hit;
+    bit          ring_hit;
+    bit          resets_done;
+    bit          raw_status_seen;
+    bit          raw_accepted;
+    bit          may_apply;
+    bit          must_old;
+    bit          must_new;
+    string       name;
+    core_hit = (kind != 1);
+    ring_hit = (kind != 0);
+    name = $sformatf("random start, %s", reset_kind_name(kind));
+    $display("round: %s, core cycle %0d", name, core_cycle);
+    allow_stall = 1'b1;
+    sym_drain();
+    allow_stall = 1'b0;
+
+    // users: two to configure, and one never loaded to flood
+    ring_read(ADDR_LOADED, value, result);
+    flood_users = ~(value[31:0] | value[63:32]);
+    flood_users[30] = 1'b0;
+    user_a = random_range(0, 29);
+    user_b = (user_a + random_range(1, 29)) % 30;
+    flood_users[user_a] = 1'b0;
+    flood_users[user_b] = 1'b0;
+    flood_user = -1;
+    index = random_range(0, 31);
+    for (int i = 0; i < 32; i++) begin
+      if (flood_user < 0 && flood_users[(index + i) % 32]) begin
+        flood_user = (index + i) % 32;
+      end
+    end
+
+    // configuration
+    load_user(user_a, frequency_word(24'(random32()), 8'(random32()), 14'(random_range(100, 16000)), 3'(random_range(0, 7)), 1'b1),
+              29'(random32()));
+    load_user(user_b, frequency_word(24'(random32()), 8'(random32()), 14'(random_range(100, 16000)), 3'(random_range(0, 7)), 1'b1),
+              29'(random32()));
+    bin = 5'(random32());
+    ring_write(ADDR_BINMAP + 16'(user_a), 64'(bin));
+    ring_write(ADDR_BINMAP + 16'(user_b), (random32() % 2 == 0) ? 64'(bin) : 64'(random32() % 32));
+    for (int i = 0; i < 2; i++) begin
+      ring_write(ADDR_BINMAP + 16'(random_range(0, 31)), 64'(random32() % 32));
+      ring_write(ADDR_SEED + 16'(random_range(0, 31)), random64());
+    end
+    ring_write(ADDR_ACTIVE, random64() | (64'h1 << user_a) | (64'h1 << user_b));
+    expect_result($sformatf("%s: set-up", name), RESULT_DONE);
+
+    // run state, symbol traffic and status events
+    if ((random32() % 2 == 0) != model_running) begin
+      if (model_running) begin
+        stop_bank();
+      end else begin
+        start_bank(strobe);
+      end
+    end
+    if (flood_user >= 0) begin
+      flood_words = random_range(17, 22);
+      for (int i = 0; i < flood_words; i++) begin
+        sym_push(flood_user, random32());
+      end
+    end
+    traffic_stop = 1'b0;
+    fork
+      flood_symbols(flood_users);
+    join_none
+    if (model_running) begin
+      core_wait(random_range(20, 150));
+      epoch_strobe = 1'b1;
+      @(negedge clk_core);
+      epoch_strobe = 1'b0;
+      @(negedge clk_core);
+      epoch_strobe = 1'b1;
+      @(negedge clk_core);
+      epoch_strobe = 1'b0;
+    end
+
+    // state before the reset, then read data in the node that a ring reset must clear
+    register_list();
+    read_register_list($sformatf("%s: before the reset", name), REGISTER_COUNT);
+    index = 1;
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      previous[i] = list_value[i];
+      if (i >= 6 && i < 38 && list_value[i] != 64'h0) begin
+        index = i - 6;
+      end
+    end
+    ring_transfer(1'b1, ADDR_BINMAP + 16'(index), 64'h0, reply);
+    ring_idle(16);
+
+    // a packet of its own on the ring pins, a write of a seed for this node or one passing through
+    crossed_user = random_range(0, 31);
+    first_user = (crossed_user + random_range(1, 31)) % 32;
+    crossed_seed = random64();
+    first_seed = random64();
+    crossed_address = ADDR_SEED + 16'(crossed_user);
+    raw_hop = (random32() % 3 == 0) ? 8'(random_range(1, 255)) : 8'h00;
+    raw[0] = {1'b1, raw_hop};
+    raw[1] = {1'b0, 8'h00};
+    raw[2] = {1'b0, crossed_address[15:8]};
+    raw[3] = {1'b0, crossed_address[7:0]};
+    for (int i = 0; i < 8; i++) begin
+      raw[4 + i] = {1'b0, crossed_seed[63 - 8 * i -: 8]};
+    end
+    for (int i = 0; i < 12; i++) begin
+      byte_time[i] = -1.0;
+    end
+
+    // the reset lands anywhere from byte 0 to the end of the transfer; the bytes go on through it,
+    // and at the second clk_ring edge after the later release the pins are handed to the first packet
+    delay = 22.0 * ring_period_ns * random_fraction();
+    stagger = (kind >= 3) ? 2.0 * RESET_MIN_NS * random_fraction() : 0.0;
+    flush_on_core_reset = core_hit;
+    resets_done = 1'b0;
+    ring_forwarded.delete();
+    fork
+      begin
+        #(delay);
+        apply_reset_kind(kind, stagger);
+        resets_done = 1'b1;
+      end
+      begin
+        index = 0;
+        forever begin
+          @(negedge clk_ring);
+          if (index < 12) begin
+            ring_in_valid = 1'b1;
+            ring_in_first = raw[index][8];
+            ring_in_data = raw[index][7:0];
+          end else begin
+            ring_drive_idle();
+          end
+          @(posedge clk_ring);
+          if (index < 12) begin
+            byte_time[index] = $realtime;
+          end
+          index++;
+          #0.001;
+          if (resets_done && (!ring_hit || (rst_ring_n && ring_since_release >= 2))
+              && (!core_hit || (rst_core_n && ring_after_core_release >= 2))) begin
+            break;
+          end
+        end
+      end
+    join
+    flush_on_core_reset = 1'b0;
+
+    // byte 1 as returned, if it left before any ring reset of this round
+    raw_status_seen = (ring_forwarded.size() >= 2) && ring_forwarded[0][8] && !ring_forwarded[1][8] && (byte_time[1] >= 0.0)
+                      && (!ring_hit || ring_assert_time > byte_time[1] + ring_period_ns);
+    raw_code = raw_status_seen ? ring_forwarded[1][7:6] : 2'd0;
+    raw_accepted = (raw_hop == 8'h00) && raw_status_seen && (raw_code == 2'(CODE_ACCEPTED));
+
+    // a packet whose byte 11 follows the core release may still go through, once
+    may_apply = core_hit && (raw_hop == 8'h00) && (byte_time[11] > core_release_time) && (!ring_hit || byte_time[11] < ring_assert_time);
+
+    // no transfer accepted while the core is in reset
+    if (core_hit && raw_hop == 8'h00 && raw_status_seen && byte_time[1] > core_assert_time + 0.5 && byte_time[1] < core_release_time
+        && raw_code != 2'(CODE_IN_RESET)) begin
+      fail($sformatf("%s: packet with byte 1 during the core reset returned %s, expected core in reset (interface, Where requests meet)",
+                     name, code_name(raw_code)));
+    end
+
+    // first packet: byte 0 at the third clk_ring edge after the later release, byte 1 at the fourth;
+    // it may only be busy behind a packet that went through after the core release
+    ring_send(8'h00, 1'b0, ADDR_SEED + 16'(first_user), first_seed, 12, 12'h000, reply);
+    if (!reply.seen) begin
+      fail($sformatf("%s: packet starting at the third clk_ring edge after the release not forwarded (interface, Resets)", name));
+    end else if (reply.code != CODE_ACCEPTED && !(may_apply && reply.code == CODE_BUSY)) begin
+      fail($sformatf("%s: packet with byte 1 at the fourth clk_ring edge after the release returned %s, expected accepted (interface, Resets and Where requests meet)",
+                     name, code_name(reply.code)));
+    end
+    if (reply.code == CODE_BUSY) begin
+      ring_transfer(1'b0, ADDR_SEED + 16'(first_user), first_seed, reply);
+    end
+    ring_transfer(1'b1, ADDR_SEED + 16'(first_user), 64'h0, reply);
+    if (reply.status[5:4] != RESULT_DONE || reply.status[3]) begin
+      fail($sformatf("%s: first write after the release completed with %s (read flag %0d), expected a done write (interface, Resets)",
+                     name, result_name(reply.status[5:4]), reply.status[3]));
+    end
+    if (ring_hit && reply.data !== 64'h0) begin
+      fail($sformatf("%s: first read packet after the ring reset returned data %h, expected zero (interface, Register ring: zero after ring reset)",
+                     name, reply.data));
+    end
+    ring_transfer(1'b1, ADDR_CTRL, 64'h0, reply);
+    if (reply.status[5:4] != RESULT_DONE || reply.data !== (first_seed & 64'h1fff_ffff)) begin
+      fail($sformatf("%s: seed %0d written by the first packet after the release reads %h (%s), expected %h", name, first_user, reply.data,
+                     result_name(reply.status[5:4]), first_seed & 64'h1fff_ffff));
+    end
+
+    // first word after the core reset
+    if (core_hit) begin
+      wait_core_up();
+      core_wait(2);
+      if (sym_first_take_after_reset != core_release_edge + 3) begin
+        fail($sformatf("%s: first word after the release taken at edge %0d, expected the fourth (interface, Resets)",
+                       name, sym_first_take_after_reset - core_release_edge + 1));
+      end
+    end
+
+    // every register against its reset value, or against the state before a ring reset
+    register_list();
+    read_register_list($sformatf("%s: after the reset", name), REGISTER_COUNT);
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      if (core_hit) begin
+        expected = (i >= 6 && i < 38) ? 64'(i - 6) : 64'h0;
+      end else begin
+        expected = previous[i];
+      end
+      if (i == 38 + first_user) begin
+        expected = first_seed & 64'h1fff_ffff;
+      end
+      if (i != 38 + crossed_user && (core_hit || (i != 1 && i != 4 && i != 5)) && list_value[i] !== expected) begin
+        fail($sformatf("%s: 0x%04h reads %h, expected %h (interface, Resets: %s)", name, list_address[i], list_value[i], expected,
+                       core_hit ? "core reset values" : "the core keeps its configuration through a ring reset"));
+      end
+    end
+    if (!core_hit && list_value[1][STATUS_RUNNING] !== model_running) begin
+      fail($sformatf("%s: status %h, expected running %0d as before the ring reset (interface, Resets: the core keeps running)",
+                     name, list_value[1], model_running));
+    end
+
+    // the packet that met the reset
+    value = list_value[38 + crossed_user];
+    if (core_hit) begin
+      if (value !== 64'h0 && !(may_apply && value === (crossed_seed & 64'h1fff_ffff))) begin
+        fail($sformatf("%s: seed %0d reads %h after the core reset, expected 0: a packet that met the reset was applied after it (interface, Where requests meet)",
+                       name, crossed_user, value));
+      end
+    end else begin
+      must_old = (raw_hop != 8'h00) || (raw_status_seen && !raw_accepted) || (byte_time[11] < 0.0)
+                 || (ring_assert_time < byte_time[11] + period_ns);
+      must_new = raw_accepted && (byte_time[11] >= 0.0) && (ring_assert_time > byte_time[11] + ring_period_ns + 6.0 * period_ns);
+      if (value !== previous[38 + crossed_user] && value !== (crossed_seed & 64'h1fff_ffff)) begin
+        fail($sformatf("%s: seed %0d reads %h, expected the old %h or the new %h (interface, Where requests meet: ring reset during a transfer)",
+                       name, crossed_user, value, previous[38 + crossed_user], crossed_seed & 64'h1fff_ffff));
+      end else if (must_old && value !== previous[38 + crossed_user]) begin
+        fail($sformatf("%s: seed %0d reads the new %h, expected the old %h, since the core cannot have taken the packet (interface, Where requests meet: ring packet during ring reset, ring reset during a transfer)",
+                       name, crossed_user, value, previous[38 + crossed_user]));
+      end else if (must_new && value !== (crossed_seed & 64'h1fff_ffff)) begin
+        fail($sformatf("%s: seed %0d reads the old %h, expected the new %h, since the core had taken the write (interface, Where requests meet: ring reset during a transfer)",
+                       name, crossed_user, value, crossed_seed & 64'h1fff_ffff));
+      end
+    end
+
+    // the FIFOs are empty after a core reset
+    if (core_hit) begin
+      if (flood_user >= 0) begin
+        check_fifo_emptied(flood_user);
+      end
+    end else begin
+      traffic_end();
     end
   endtask
 
   // reset swept across a ring-to-core transfer
+  // kinds 0 core, 1 ring, 2 both together, 3 core then ring, 4 ring then core
+  function automatic string reset_kind_name(int kind);
+    case (kind)
+      0:       return "core reset";
+      1:       return "ring reset";
+      2:       return "both resets";
+      3:       return "core then ring reset";
+      default: return "ring then core reset";
+    endcase
+  endfunction
+
+  task automatic delayed_reset(input bit core, input real delay_ns);
+    #(delay_ns);
+    if (core) begin
+      pulse_core_reset(RESET_MIN_NS);
+    end else begin
+      pulse_ring_reset(RESET_MIN_NS);
+    end
+  endtask
+
+  // the second reset of kinds 3 and 4 is asserted stagger_ns after the first
+  task automatic apply_reset_kind(input int kind, input real stagger_ns);
+    case (kind)
+      0: pulse_core_reset(RESET_MIN_NS);
+      1: pulse_ring_reset(RESET_MIN_NS);
+      2: pulse_both_resets(RESET_MIN_NS);
+      3: begin
+        fork
+          pulse_core_reset(RESET_MIN_NS);
+          delayed_reset(1'b0, stagger_ns);
+        join
+      end
+      default: begin
+        fork
+          pulse_ring_reset(RESET_MIN_NS);
+          delayed_reset(1'b1, stagger_ns);
+        join
+      end
+    endcase
+  endtask
+
+  // cleared marks a register that a core reset sets to zero, so after one it must read zero
   task automatic sweep_point(input int kind, input real offset_ns, input logic [15:0] address, input logic [63:0] mask,
-                             inout logic [63:0] old_value, input logic [63:0] new_value);
+                             input bit cleared, inout logic [63:0] old_value, input logic [63:0] new_value);
     reply_t packet;
     reply_t reply;
     logic [63:0] value;
+    int read_result;
     bit reported_done;
     bit armed;
+    bit core_hit;
+    bit ring_hit;
+    bit check_loaded;
+    bit was_running;
     bit too_early;
+    bit taken;
+    real stagger;
     real reset_time;
     real second_edge;
+    longint reset_cycle;
     string name;
-    name = kind == 0 ? "core reset" : (kind == 1 ? "ring reset" : "both resets");
+    core_hit = (kind != 1);
+    ring_hit = (kind != 0);
+    name = reset_kind_name(kind);
+    stagger = (kind >= 3) ? 2.0 * RESET_MIN_NS * random_fraction() : 0.0;
     armed = 1'b0;
     fork
       forever begin
@@ -1974,21 +2412,25 @@ module fwdmod_tb;
         end
         #(offset_ns + 2.0 * ring_period_ns);
         reset_time = $realtime;
-        if (kind == 0) pulse_core_reset(RESET_MIN_NS);
-        else if (kind == 1) pulse_ring_reset(RESET_MIN_NS);
-        else pulse_both_resets(RESET_MIN_NS);
+        reset_cycle = core_cycle;
+        was_running = model_running;
+        apply_reset_kind(kind, stagger);
       end
     join
     ring_idle(2);
     wait_ring_edges_after_release(4);
-    if (kind != 1) begin
+    if (core_hit) begin
       wait_core_up();
     end
 
     // the request cannot pass the core's two-stage synchronizer before the second clk_core edge
-    // after byte 11, so a ring reset before that edge leaves nothing for the core to have taken
+    // after byte 11, so a reset before that edge leaves nothing for the core to have taken
     second_edge = period_ns / 2.0 + period_ns * ($floor((packet.byte11_time - period_ns / 2.0) / period_ns) + 2.0);
-    too_early = (kind != 0) && ((packet.byte11_time == 0.0) || (reset_time < second_edge - 0.2));
+    too_early = (packet.byte11_time == 0.0) || (reset_time < second_edge - 0.2);
+
+    // the node issues the request by the clk_ring edge after byte 11, and six clk_core periods
+    // later the core has synchronized and taken it
+    taken = (kind == 1) && (packet.byte11_time != 0.0) && (reset_time > packet.byte11_time + ring_period_ns + 6.0 * period_ns);
 
     ring_transfer(1'b1, address, 64'h0, reply);
     if (kind == 0 && (reply.status[3] || (reply.status[5:4] != RESULT_DONE && reply.status[5:4] != RESULT_ABORTED))) begin
@@ -2001,17 +2443,49 @@ module fwdmod_tb;
       fail($sformatf("core reset %0.1f ns after byte 11, with the request up: the last transfer is reported as %s, expected aborted (design plan, Clocks, resets and modes)",
                      reset_time - packet.byte11_time, result_name(reply.status[5:4])));
     end
+    // while running the write waits for a frame boundary, so the request stays up until then
+    if (kind == 0 && was_running && packet.byte11_time != 0.0 && reset_time > packet.byte11_time + 2.0
+        && reset_cycle <= next_boundary(packet.byte11_core_cycle) - 2 && reply.status[5:4] != RESULT_ABORTED) begin
+      fail($sformatf("core reset at cycle %0d, before the frame boundary at %0d that the write waits for: the last transfer is reported as %s, expected aborted (design plan, Clocks, resets and modes)",
+                     reset_cycle, next_boundary(packet.byte11_core_cycle), result_name(reply.status[5:4])));
+    end
+    if (ring_hit && reply.data !== 64'h0) begin
+      fail($sformatf("%s %0.1f ns after byte 11: first read packet after the ring reset returned data %h, expected zero (interface, Register ring: zero after ring reset)",
+                     name, offset_ns, reply.data));
+    end
     reported_done = (kind == 0 && reply.status[5:4] == RESULT_DONE);
-    ring_transfer(1'b1, ADDR_CTRL, 64'h0, reply);
+
+    // a state memory word also shows in LOADED, which a core reset clears
+    check_loaded = core_hit && (address[15:6] == ADDR_WORD[15:6]);
+    ring_transfer(1'b1, check_loaded ? ADDR_LOADED : ADDR_CTRL, 64'h0, reply);
     value = reply.data;
-    if (reply.status[5:4] != RESULT_DONE) begin
-      fail($sformatf("%s %0.1f ns after byte 11: read back of 0x%04h completed with %s", name, offset_ns, address, result_name(reply.status[5:4])));
+    read_result = reply.status[5:4];
+    if (check_loaded) begin
+      ring_transfer(1'b1, ADDR_CTRL, 64'h0, reply);
+      if (reply.status[5:4] != RESULT_DONE) begin
+        fail($sformatf("%s %0.1f ns after byte 11: read of LOADED completed with %s", name, offset_ns, result_name(reply.status[5:4])));
+      end else if (reply.data[address[5:0]] !== 1'b0) begin
+        fail($sformatf("%s %0.1f ns after byte 11: LOADED bit %0d is set after the core reset, so the write was applied after it (design plan, Clocks, resets and modes: applied once or not at all; interface, Resets)",
+                       name, offset_ns, address[5:0]));
+      end
+    end
+
+    if (read_result != RESULT_DONE) begin
+      fail($sformatf("%s %0.1f ns after byte 11: read back of 0x%04h completed with %s", name, offset_ns, address, result_name(read_result)));
+    end else if (cleared && core_hit) begin
+      if (value !== 64'h0) begin
+        fail($sformatf("%s %0.1f ns after byte 11: 0x%04h reads %h, expected the reset value 0, so the write was applied after the core reset (interface, Where requests meet: core reset during a transfer)",
+                       name, offset_ns, address, value));
+      end
     end else if (value !== (old_value & mask) && value !== (new_value & mask)) begin
       fail($sformatf("%s %0.1f ns after byte 11: 0x%04h reads %h, expected the old %h or the new %h (design plan, Clocks, resets and modes: applied once with its own data or not at all)",
                      name, offset_ns, address, value, old_value & mask, new_value & mask));
     end else if (too_early && value !== (old_value & mask)) begin
       fail($sformatf("%s %0.1f ns after byte 11, before the request could reach the core: 0x%04h reads the new %h, expected the old %h (interface, Where requests meet: a transfer the core has not taken does not happen)",
                      name, offset_ns, address, value, old_value & mask));
+    end else if (taken && value !== (new_value & mask)) begin
+      fail($sformatf("%s %0.1f ns after byte 11, after the core took the write: 0x%04h reads the old %h, expected the new %h (interface, Where requests meet: a transfer the core has taken completes)",
+                     name, offset_ns, address, value, new_value & mask));
     end else if (reported_done && value !== (new_value & mask)) begin
       fail($sformatf("%s %0.1f ns after byte 11: the write is reported done but 0x%04h reads the old %h (interface, Register ring: none is lost without a code)",
                      name, offset_ns, address, value));
@@ -2027,11 +2501,11 @@ module fwdmod_tb;
     expect_zero_output = 1'b1;
     step = 0.61 * period_ns;
     points = int'(380.0 / step);
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < 5; kind++) begin
       old_value = random64();
       ring_write_checked("sweep set-up", ADDR_WORD + 16'd40, old_value);
       for (int p = 0; p < points; p++) begin
-        sweep_point(kind, -40.0 + step * p + 0.3 * random_fraction(), ADDR_WORD + 16'd40, 64'hffff_ffff_ffff_ffff, old_value, random64());
+        sweep_point(kind, -40.0 + step * p + 0.3 * random_fraction(), ADDR_WORD + 16'd40, 64'hffff_ffff_ffff_ffff, 1'b0, old_value, random64());
       end
       check_read("after the sweep", ADDR_WORD + 16'd40, old_value);
     end
@@ -2043,11 +2517,20 @@ module fwdmod_tb;
     step = 1.53 * period_ns;
     points = int'(1300.0 / step);
     for (int p = 0; p < points; p++) begin
-      sweep_point(1, -40.0 + step * p + 0.3 * random_fraction(), ADDR_SEED + 16'd5, 64'h1fff_ffff, old_value, random64());
+      sweep_point(1, -40.0 + step * p + 0.3 * random_fraction(), ADDR_SEED + 16'd5, 64'h1fff_ffff, 1'b1, old_value, random64());
     end
     check_read("after the running sweep", ADDR_SEED + 16'd5, old_value & 64'h1fff_ffff);
     check_read("still running", ADDR_STATUS, 64'h1);
     stop_bank();
+
+    // core reset across a write held for the frame boundary, from a random point of the frame
+    old_value = 64'h0;
+    points = int'(1000.0 / step);
+    for (int p = 0; p < points; p++) begin
+      start_bank(strobe);
+      core_wait(random_range(0, FRAME - 1));
+      sweep_point(0, -40.0 + step * p + 0.3 * random_fraction(), ADDR_SEED + 16'd6, 64'h1fff_ffff, 1'b1, old_value, random64());
+    end
   endtask
 
   // model-checked cases
