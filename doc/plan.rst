@@ -452,9 +452,26 @@ The ring domain's tree starts behind ``u_ring_clock_mux``.
 Its clk_core input is fed the same way, earlier than the registers' mean by the latency of the
 ring tree behind the mux (about 0.9 ns), so that in shift the ring flops are clocked with the
 core's.
+Once the tree stands, any clock net with more than eight loads, and any net that carries
+registers over more than 250 um, gets a buffer for each group of at most eight nearby loads,
+since the tree builder leaves the roots of small gated trees with 16 loads and hangs a few
+registers straight on long trunk nets.
 The constraints are read again once the tree is built, so that the port budgets count from the
 registers' mean arrival, and slew, capacitance and timing are repaired there at both corners.
-The routed database is repaired once more, on extracted parasitics, as a stage of its own.
+
+Repair and parasitics
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow estimates wires with per-layer resistance and capacitance fitted to sign-off's
+extraction (Metal2 to Metal5 at 0.125 to 0.185 fF/um and 0.44 ohm/um, 20 ohm a cut), with
+capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at fast) and a further 10% at slow,
+which brings the global-route estimate of the worst endpoints to within about 10% of sign-off.
+Slew, capacitance and setup are repaired at global route.
+Hold is repaired on the routed database, on parasitics extracted as sign-off extracts them: first
+in shift, where the ring registers run on clk_core and the ring-to-core paths get a hold check, then
+in function mode together with slew, capacitance and setup; every signal net is then routed again,
+and antenna diodes and the detailed route repeat until no net breaks the rule (``make eco``).
+Sign-off judges that database.
 
 Scan chains
 ~~~~~~~~~~~
