@@ -8,8 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
-# the routed-database repair keeps some setup in hand for the wires that its route changes
-export ECO_SETUP_MARGIN = 0.1
+# the routed-database repair keeps setup in hand for the wires that its full route changes: with 0.1 ns,
+# one path of pass_4 ended 0.09 ns short at sign-off
+export ECO_SETUP_MARGIN = 0.3
 # the stock stage reports time paths from every input, which never ends behind the test-mode clock mux
 export SKIP_REPORT_METRICS = 1
 

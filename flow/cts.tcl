@@ -183,7 +183,12 @@ foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
 
 # repair
 # slew, capacitance and fanout first, since the tree and the legalization moved loads, then timing
+# test_mode is constant under case analysis in the flow's constraints, so neither the port buffers nor
+# repair_design would touch its net, which reaches the clock mux, the reset bypasses and every macro
+# enable (pass_4: 3.5 ns of slew at slow); it is repaired with the case analysis lifted
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

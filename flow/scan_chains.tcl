@@ -142,11 +142,19 @@ foreach chain $chains {
     odb::dbInst_destroy $driver
   }
   set gate [odb::dbInst_create $block $out_gate "scan_out_gate_$index"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $shift_net
   [$gate findITerm B] connect $enable_net
-  [$gate findITerm X] connect $out_net
+  [$gate findITerm X] connect $gated_net
   $gate setLocation {*}[pin_location $out_port]
   $gate setPlacementStatus PLACED
+
+  # a port buffer of its own, since the output buffers were placed before the chains existed
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $out_net
+  $buffer setLocation {*}[pin_location $out_port]
+  $buffer setPlacementStatus PLACED
 
   utl::report "scan chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index

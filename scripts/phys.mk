@@ -88,3 +88,14 @@ current-density-bad:
 	  echo "$$input: failed as expected"; grep -A1 "^FAIL" $(current_density_bad)/$$input.log; \
 	done; \
 	exit $$status
+
+# pictures of the final layout: cell density, and routed signal wire against track capacity
+PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_DEF ?= $(ECO_RESULTS)/6_final.def
+.PHONY: pictures
+pictures:
+	mkdir -p $(PHYS_WORK)/pictures
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_DUMP=$(PHYS_WORK)/pictures/layout.dump timeout 1200 openroad -no_splash -threads 2 -exit \
+	  scripts/layout_dump.tcl >$(PHYS_WORK)/pictures/dump.log 2>&1
+	$(PYTHON) scripts/layout_picture.py $(PHYS_WORK)/pictures/layout.dump $(PHYS_WORK)/pictures/layout.png
+	$(PYTHON) scripts/route_picture.py $(PHYS_WORK)/pictures/layout.dump $(PICTURE_DEF) $(PHYS_WORK)/pictures/route.png
