@@ -16,6 +16,8 @@ ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/route.tcl
 FINISH_INPUTS = $(ROUTE_INPUTS)
 ECO_INPUTS = $(FINISH_INPUTS) flow/eco.tcl constraints/shift.sdc
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fwdmod/eco
+# the database that sign-off judges and the own checks read
+FINAL_RESULTS = $(ECO_RESULTS)
 inputs_hash = $(shell cat $(1) | sha1sum | cut -c1-40)
 stale = $(if $(filter $(call inputs_hash,$(2)),$(shell cat $(FLOW_RESULTS)/.$(1).hash 2>/dev/null)),,$(ORFS) clean_$(1))
 stamp = mkdir -p $(FLOW_RESULTS) && echo $(call inputs_hash,$(2)) > $(FLOW_RESULTS)/.$(1).hash

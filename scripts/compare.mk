@@ -5,7 +5,7 @@ COMPARE_TIMEOUT = 3600
 SKY130_DEFAULT_NETLIST = build/sky130/fwdmod_sky130.v
 SKY130_NETLIST ?= $(SKY130_DEFAULT_NETLIST)
 IHP_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
-NETLIST ?= $(FLOW_RESULTS)/6_final.v
+NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 # sky130 reference netlist
 $(SKY130_DEFAULT_NETLIST): flow/sky130/synth.tcl $(sort $(wildcard rtl/*.sv rtl/sky130/*.sv))

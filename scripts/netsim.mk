@@ -1,7 +1,7 @@
 .PHONY: scan-shift reset-state reset-state-netlist reset-state-rtl
 
 NETSIM_DIR = build/netsim
-NETLIST ?= $(FLOW_RESULTS)/6_final.v
+NETLIST ?= $(FINAL_RESULTS)/6_final.v
 NETSIM_RUN = $(NETSIM_DIR)/$(basename $(notdir $(NETLIST)))
 NETSIM_TIMEOUT = 1200
 

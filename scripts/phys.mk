@@ -14,11 +14,11 @@ fast_liberty = $(IHP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IHP_
 # signoff's parasitics are read only with the layout that signoff extracted them from, since its export renames
 # instances; with ODB given and SPEF not, parasitics are estimated from placement
 ifeq ($(origin ODB)$(origin SPEF),undefinedundefined)
-clock_tree_spef = $(or $(wildcard $(SIGNOFF_OUT)/parasitics/$($(1)_signoff_corner).spef),$(FLOW_RESULTS)/6_final.spef)
-clock_tree_odb = $(if $(wildcard $(SIGNOFF_OUT)/parasitics/$($(1)_signoff_corner).spef),$(SIGNOFF_OUT)/layout/final.odb,$(FLOW_RESULTS)/6_final.odb)
+clock_tree_spef = $(or $(wildcard $(SIGNOFF_OUT)/parasitics/$($(1)_signoff_corner).spef),$(FINAL_RESULTS)/6_final.spef)
+clock_tree_odb = $(if $(wildcard $(SIGNOFF_OUT)/parasitics/$($(1)_signoff_corner).spef),$(SIGNOFF_OUT)/layout/final.odb,$(FINAL_RESULTS)/6_final.odb)
 else
 clock_tree_spef = $(SPEF)
-clock_tree_odb = $(or $(ODB),$(FLOW_RESULTS)/6_final.odb)
+clock_tree_odb = $(or $(ODB),$(FINAL_RESULTS)/6_final.odb)
 endif
 
 # the currents are matched against the layout that signoff solved them on, unless ODB is given
@@ -28,7 +28,7 @@ current_density_odb = $(SIGNOFF_OUT)/layout/final.odb
 else
 current_density_odb = $(ODB)
 endif
-ODB ?= $(FLOW_RESULTS)/6_final.odb
+ODB ?= $(FINAL_RESULTS)/6_final.odb
 
 # inputs are copied first, since the flow and signoff rewrite their own folders
 define clock_tree_run
@@ -90,8 +90,8 @@ current-density-bad:
 	exit $$status
 
 # pictures of the final layout: cell density, and routed signal wire against track capacity
-PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
-PICTURE_DEF ?= $(ECO_RESULTS)/6_final.def
+PICTURE_ODB ?= $(FINAL_RESULTS)/6_final.odb
+PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
 .PHONY: pictures
 pictures:
 	mkdir -p $(PHYS_WORK)/pictures
