@@ -23,12 +23,17 @@ place_8   53e6695      global route --         --         not run  ~500  not rou
 pass_1    53e6695      sign-off     -4.03      -264       -1.78    0     0            0.984     61,670  57%
 pass_2    53e6695      sign-off     -3.47      -152       -0.163   0     0            0.983     61,556  56%
 eco_2     53e6695      sign-off (1) -1.82      -44.0      -0.098   0     0            --        --      --
+pass_4a   53e6695      placement    --         --         not run  --    not routed   --        --      --
+pass_4b   53e6695      placement    --         --         not run  --    not routed   --        --      --
+pass_4    53e6695      sign-off     -0.089     -0.089     +0.022   0     0            0.997     62,264  56.5%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
 place_5 to place_8 and pass_1 use the RTL of 53e6695 with the flow of commits be297aa to 1ed2b94,
 and pass_2 the flow of 110d5d1;
 place_6 and place_7 stopped in placement.
+pass_4a and pass_4b (flow of 41a1c6d, with timing-driven placement) stopped in global placement with
+GPL-0307; pass_4 is the flow of 4a30744 with its ECO stage, and its figures are of the ECO's database.
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -39,5 +44,6 @@ TNS at slow); pass_1's hold is the shift mode's removal at slow, and its worst f
 
 Records: place_1.rst, place_2.rst, place_3.rst, place_4.rst, grt_trial_4.rst (a trial global route of
 place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the first full pass),
-pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database);
+pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database),
+rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4_paths.rst;
 the own checks' failing inputs are in checks.rst.
