@@ -97,10 +97,11 @@ Own checks
 
 scan-shift passed (8 chains, 1,035 shifts), clock-tree passed at slow: insertion delay 2.658 ns at
 most (mean 2.250, skew 0.708) against 2.81 ns in pass_2, macros 0.435 ns ahead; at fast 1.240 ns.
-sky130-counts passed.
-reset-state and utilization (56.3%) read the flow's base database in this run, before the ECO,
-since the make rules took it by default; the rules now read the signed-off database
-(commit 1a1d80d).
+sky130-counts passed, and current-density passed at 0.435 of the kit's DC limit (a cell's supply
+pin on Metal1), with every segment of sign-off's currents judged.
+reset-state, utilization (56.3%) and sky130-compare (traces equal over 39,131 core and 13,581
+ring cycles) passed but read the flow's base database, before the ECO, since the make rules took
+it by default; the rules now read the signed-off database (commit 1a1d80d).
 
 Pictures: pass_4.png (cells) and pass_4_route.png (routed signal wire against track capacity, in
 10 um squares), both of the signed-off database.

@@ -11,49 +11,47 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![routed design](runs/pass_2.png)
+![routed design](runs/pass_4.png)
 
-The picture is the routed design of run pass_2, with north up and fill cells left out.
+The picture is the signed-off database of run pass_4, with north up and fill cells left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, with the memories' wrappers in the channels
 between the pairs; shading is cell density, and orange outlines are the soft blockages at the
 channel mouths.
+runs/pass_4_route.png shows the routed signal wire of the same database against track capacity.
 
 ## Status
 
 The design is **not signed off**.
-Two full passes took the frozen RTL through the flow to GDS and through the whole sign-off.
-The latest, pass_2, passes DRC, LVS, routing, antennas, the grid, IR drop, power, gate-level
-simulation, equivalence, coverage and mutants, and fails setup, hold by up to 0.16 ns, the
-electrical limits and the clock-pin slew, mostly from gates that drive long routed wires.
-The repair on the routed database (`make eco`, run eco_2) brought setup from -3.47 ns to
--1.82 ns and the slew misses from 379 to 122, and left 17 nets breaking an antenna rule; it
-has been signed off for layout and timing only.
-signoff/pending lists every open item with its figure, and runs/pass_1.rst, runs/pass_2.rst and
-runs/eco_2.rst record the causes.
+The latest full run, pass_4, passes DRC, LVS, routing, antennas, the grid, IR drop, power,
+gate-level simulation, equivalence, crossings, coverage, mutants and every hold check, and misses
+setup at slow on one endpoint by 0.089 ns and the slew limit on the test_mode net.
+Those misses have fixes in the flow that a full run has not yet confirmed (signoff/pending).
+runs/pass_4.rst records the run and runs/runs.rst the table of runs.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | -3.47 ns WNS, 171 endpoints, -152 ns TNS; -1.82 ns, 101 endpoints, -44 ns after the ECO | pass_2, eco_2 (sign-off) |
-| hold at slow and fast, both modes | 0 or more | -0.163 ns at slow (10 endpoints), -0.143 ns at fast (35, and 79 in shift) | pass_2 (sign-off) |
-| clk_ring and clk_scan setup | 0 or more | met | pass_2 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | 379 slew, 115 capacitance and 8 fanout pins over; 122, 22 and 8 after the ECO | pass_2, eco_2 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | -0.089 ns, one endpoint | pass_4 (sign-off) |
+| hold at slow, typical and fast, both modes | 0 or more | +0.022 ns at fast, the worst of all | pass_4 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_4 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | 66 slew pins (the test_mode net) and one capacitance pin over; fanout met | pass_4 (sign-off) |
+| clock-pin slew at typical | 150 ps | 60.5 ps | pass_4 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_2 (sign-off) |
-| planned size | about 31,000 placed cells | 61,556 cells after routing, fill left out (the plan's size corrected to about 54,000 synthesized) | pass_2 |
-| utilization | 53% at the start | 51.4% at the floorplan, 56.0% after routing | pass_2 |
-| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_2 |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_2 (sign-off) |
-| clk_core insertion delay | 2.7 ns at most | 2.81 ns at slow (mean 2.27 ns, skew 0.86 ns), 1.33 ns at fast | pass_2, make clock-tree |
-| macros ahead of the registers | about 0.4 ns | 0.31 ns on average at slow | pass_2, make clock-tree |
-| static IR drop | 3% a rail | 0.32% (3.9 mV) on the workload's power | pass_2 (sign-off) |
-| DC current density of the grid | the kit's limits | 0.34 of the limit at most (pass_1); pass_2 not measured, the script stops | pass_1, make current-density |
-| power on the sustained workload | | 68.2 mW | pass_2 (sign-off) |
-| scan shift through every chain | all chains | 8 chains pass | pass_2, make scan-shift |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_4 (sign-off) |
+| planned size | about 31,000 placed cells | 62,264 cells after routing, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_4 |
+| utilization | 53% at the start | 56.5% after routing | pass_4 (sign-off) |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_4 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_4 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | 2.658 ns at slow (mean 2.250 ns, skew 0.708 ns), 1.240 ns at fast | pass_4, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.435 ns on average at slow | pass_4, make clock-tree |
+| static IR drop | 3% a rail | 0.30% (3.57 mV) on the workload's power | pass_4 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.435 of the limit at most (a cell's supply pin, Metal1) | pass_4, make current-density |
+| power on the sustained workload | | 68.7 mW | pass_4 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass | pass_4, make scan-shift |
 | no control output unknown after reset | none | RTL and final netlist pass | pass_2, make reset-state |
 | bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_1 and pass_2, make sky130-compare |
-| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | make sky130-counts |
+| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_4, make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
 
@@ -67,10 +65,10 @@ Figures come from the runs named, recorded in runs/runs.rst.
 | tests/cases/ | generated cases (commands and expected output), with their generator in model/ |
 | tests/faults/ | fault patches that a check must catch |
 | constraints/ | SDC by mode: func.sdc and shift.sdc, sharing environment.sdc |
-| flow/ | the OpenROAD-flow-scripts configuration and hooks (floorplan, pins, grid, scan, placement), the sky130 reference synthesis |
+| flow/ | the OpenROAD-flow-scripts configuration and hooks (floorplan, pins, grid, scan, placement, clock tree, wire parasitics, the ECO stage, the views), the sky130 reference synthesis |
 | scripts/ | the project's own checks and the layout picture |
 | signoff/ | the sign-off configuration, the specification's limits and the open items |
-| doc/ | the plan (the specification with its floorplan and clocking), the interface and the design review |
+| doc/ | the plan (the specification with its floorplan and clocking), the interface, the integration notes (views, pins, kit mapping, power, clocks and port budgets) and the design review |
 | runs/ | the table of runs, their records and pictures |
 
 ## Tools
@@ -109,5 +107,16 @@ The own checks are also targets of their own:
 | `make sky130-compare` | the sustained workload on the final IHP and the sky130 netlists, cycle for cycle |
 
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (GDS), and `make eco`, the
-repair of slew, capacitance, setup and hold on the routed database, routed again, as the flow
-variant eco (not yet clean of antenna violations; signoff/pending).
+repair on the routed database with parasitics extracted as sign-off extracts them (hold in shift,
+then slew, capacitance, setup and hold in function mode, every net routed again, antenna rounds),
+as the flow variant eco, which sign-off and the own checks read.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make views` | the hand-off views in build/views (doc/integration.rst) |
+| `make pictures` | pictures of the final layout's cells and routed wire |
+| `make rc-fit` | per-layer wire resistance and capacitance fitted to sign-off's extraction |
+| `make rc-correlation` | the flow's global-route estimate against sign-off on the worst 20 endpoints |
+| `make current-density-bad` | current-density run on three damaged copies of sign-off's currents, each of which must fail |
