@@ -8,6 +8,7 @@ include scripts/netsim.mk
 include scripts/phys.mk
 include scripts/compare.mk
 include scripts/rc.mk
+include tests/formal/formal.mk
 
 SIGNOFF_CONFIG = signoff/fwdmod.toml
 PYTHON ?= python3

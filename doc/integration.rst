@@ -54,8 +54,8 @@ The IHP figures are the slower of rise and fall at a clock slew of 0.107 ns and 
 The sky130 macros come with a typical corner only, so their figures are estimates, and the
 sky130 build is synthesized but never timed.
 On IHP the 512x32 leaves about 2 ns of the 8.68 ns cycle for wire, setup and uncertainty, which
-is why the macro clocks are taken from an earlier tap of the tree (0.31 ns ahead of the registers
-on average at slow, run pass_2).
+is why the macro clocks are taken from an earlier tap of the tree (0.383 ns ahead of the registers
+on average at slow, run pass_5).
 
 The pins differ as follows.
 None of them reaches a port of the block, so the chip has no access to the macros' BIST.
@@ -129,7 +129,7 @@ TopMetal1                    north-south 6 um             100 um a net, VDD   th
 TopMetal2                                                                     left to the chip
 ============================ =========== ================ =================== ====================================
 
-The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_2).
+The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_5).
 The chip joins its TopMetal2 grid to them with TopVia2, along their length, and routes nothing of
 its own on TopMetal1 or below over the block.
 
@@ -144,16 +144,16 @@ sustained workload (``test=workload``).
 ====================================== ================ ======================================== =============
 Figure                                 Limit            Measured                                 Run
 ====================================== ================ ======================================== =============
-static drop on VDD                     3%               0.32% (3.89 mV)                          pass_2
-static drop on VSS                     3%               0.28% (3.38 mV)                          pass_2
-power on the sustained workload                         68.2 mW, of which 23.6 mW in the clock   pass_2
+static drop on VDD                     3%               0.28% (3.30 mV)                          pass_5
+static drop on VSS                     3%               0.23% (2.71 mV)                          pass_5
+power on the sustained workload                         68.7 mW, of which 23.7 mW in the clock   pass_5
                                                         network (about 57 mA from VDD)
-grid current density                   the kit's DC     0.34 of the limit at most                pass_1
+grid current density                   the kit's DC     0.522 of the limit at most               pass_5
                                        limits
 ====================================== ================ ======================================== =============
 
-The current density of pass_2 was not measured, because the script stopped on a rail segment that
-it could not place on the grid (runs, pass_2).
+The worst current density is on a cell's supply pin on Metal1, judged on the pin's own width
+(``make current-density``).
 
 Clocks, modes and resets
 ------------------------
@@ -164,8 +164,8 @@ clk_ring runs at 40 MHz and is asynchronous to clk_core.
 Periods and uncertainties are given in the design plan (Clocks, resets and modes).
 
 The clk_core insertion delay must be 2.7 ns at most, to balance with the framer.
-Run pass_2 measured 2.81 ns at slow to the latest register (mean 2.27 ns) and 1.33 ns at fast
-(``make clock-tree``), so the limit is missed by 0.11 ns.
+Run pass_5 measured 2.717 ns at slow to the latest register (mean 2.261 ns) and 1.306 ns at fast
+(``make clock-tree``), so the limit is missed by 0.017 ns; run pass_4 measured 2.658 ns.
 
 Modes
 ~~~~~
@@ -187,7 +187,7 @@ are bypassed, so both reset pins reach the flops directly and must be held high 
 shift.
 Chain *n* runs from scan_in[*n*] to scan_out[*n*].
 Chains 0 to 6 hold 905 to 907 clk_core flops each, and chain 7 the ring domain's 184 flops
-(run pass_2, ``make scan-shift``).
+(run pass_5, ``make scan-shift``).
 Only shift is timed.
 Capture, with test_mode high and scan_en low, is not constrained.
 
@@ -226,8 +226,8 @@ Port budgets
 
 The budgets are the delays outside the block, from the specification (statement of work,
 Targets, and interface, Ports).
-Each counts from the mean arrival of its clock at the block's registers, which was 2.16 ns for
-clk_core and 1.07 ns for clk_ring at slow in run pass_2.
+Each counts from the mean arrival of its clock at the block's registers, which was 2.15 ns for
+clk_core and 1.04 ns for clk_ring at slow in run pass_5.
 Every input is sampled by a register at its pin and every output comes from a register, with no
 path from an input port to an output port.
 Inputs are driven by sg13g2_buf_2 (the clocks by sg13g2_buf_8), and every output carries 20 fF.
@@ -258,8 +258,7 @@ constraints.
 stage, ``build/ihp/results/ihp-sg13g2/fwdmod/eco/6_final.odb`` (``VIEWS_ODB``), and takes the GDS
 and the flow's SDC from beside it.
 With that default the flow runs first, and with any other database it does not.
-Every figure in this section comes from run eco_2, the ECO stage on pass_2's routed database,
-which is not signed off.
+Every figure in this section comes from run pass_5, the release run, which is not signed off.
 
 ===================================== ==================================================================
 File                                  Contents
@@ -316,7 +315,7 @@ propagated.
 That wrapper sets every driving cell of the mode except those on clock sources, because
 ``write_timing_model`` adds a clock port's driving cell to every arc and the chip times its own
 clock driver.
-On eco_2 the sg13g2_buf_8 on clk_core would have added 0.121 ns to every arc at slow.
+On the database of eco_2 the sg13g2_buf_8 on clk_core would have added 0.121 ns to every arc at slow.
 The session stops if a clock port still has a driving cell.
 
 A model holds, for each input pin and edge, one setup and one hold value against the rising edge
@@ -358,7 +357,7 @@ cut resistances that sign-off uses (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 
 2.2 ohm).
 The three files differ only in the ``*C_UNIT`` line of the header, 1.12 pF at slow, 1 pF at typical
 and 0.88 pF at fast, which scales every capacitance as sign-off does.
-On eco_2 the typical file matched the flow's own ``6_final.spef`` apart from its date, although the
+On the database of eco_2 the typical file matched the flow's own ``6_final.spef`` apart from its date, although the
 database carries via resistances a tenth of the kit's, so OpenRCX with these rules does not take
 the cut resistances from the technology.
 The netlists are written by ``write_verilog`` from the same database, and their names match the
@@ -373,70 +372,72 @@ A chip without that tool can use the written constraints of each model, in which
 pins are already resolved.
 They carry no driving cell on the clock ports and belong to one corner each.
 
-Figures of eco_2
-~~~~~~~~~~~~~~~~
+Figures of pass_5
+~~~~~~~~~~~~~~~~~
 
+The views of run pass_5 (the release run), as ``scripts/views/figures.py`` printed them, in ns.
 Port slack in the block's own timing, with the budgets of the SDC, extracted parasitics and 5% OCV
-derates, in ns:
+derates, worst of each group:
 
-======= ========= ============= ============= ============ ============
-Ports   Direction Setup at slow Setup at slow Hold at fast Hold at fast
-                  (func)        (shift)       (func)       (shift)
-======= ========= ============= ============= ============ ============
-sym_*   input     3.066         28.295        0.039        0.036
-sym_*   output    2.852         28.063        0.477        0.481
-out_*   output    3.368         28.179        0.215        0.219
-epoch_* input     2.544         28.573        0.144        0.140
-ring_*  input     11.974        28.132        0.110        0.205
-ring_*  output    11.522        28.267        0.320        0.193
-scan_*  input     3.393         28.254        0.069        0.065
-scan_*  output                  27.838                     0.233
-rst_*   input     5.582         21.813                     0.149
-======= ========= ============= ============= ============ ============
+===== ======= ========= ========== ========== ========= =========
+Mode  Ports   Direction Setup slow Setup fast Hold slow Hold fast
+===== ======= ========= ========== ========== ========= =========
+func  epoch_* input     2.392      3.196      0.640     0.209
+func  out_*   output    3.528      4.430      0.534     0.166
+func  ring_*  input     11.990     12.791     0.479     0.109
+func  ring_*  output    11.476     12.613     0.811     0.288
+func  rst_*   input     5.660      7.391
+func  scan_*  input     3.358      5.181      0.419     0.051
+func  sym_*   input     2.955      3.867      0.296     0.091
+func  sym_*   output    2.963      3.945      1.253     0.433
+shift every   input     22.932     27.307     0.289     0.048
+shift every   output    28.153     29.104     0.541     0.169
+===== ======= ========= ========== ========== ========= =========
 
-Requirements at the block pins in the func model, the worst pin and edge of each group, in ns
-(a negative setup lets the data arrive after the clock edge at the pin):
+Requirements at the block pins in the models, the worst pin and edge of each group (a negative
+setup lets the data arrive after the clock edge at the pin):
 
-======= ======== ========== ========== ========= =========
-Ports   Clock    Setup slow Setup fast Hold slow Hold fast
-======= ======== ========== ========== ========= =========
-sym_*   clk_core -0.843     -0.438     1.573     0.739
-epoch_* clk_core -1.105     -0.574     1.266     0.633
-ring_*  clk_ring 0.096      -0.079     0.427     0.250
-scan_*  clk_core -0.811     -0.485     1.438     0.709
-======= ======== ========== ========== ========= =========
+===== ======= ======== ========== ========== ========= =========
+Mode  Ports   Clock    Setup slow Setup fast Hold slow Hold fast
+===== ======= ======== ========== ========== ========= =========
+func  sym_*   clk_core -0.716     -0.382     1.474     0.687
+func  epoch_* clk_core -0.942     -0.504     1.114     0.565
+func  ring_*  clk_ring 0.237      -0.025     0.233     0.211
+func  scan_*  clk_core -0.837     -0.456     1.330     0.718
+shift ring_*  clk_core -0.653     -0.402     1.124     0.588
+shift rst_*   clk_core 4.292      1.319      1.144     0.594
+===== ======= ======== ========== ========== ========= =========
 
-In shift the ring inputs need -0.656 ns setup and 1.179 ns hold against clk_core at slow, and the
-reset pins 5.325 ns of recovery before the clock edge at slow.
+Clock to output at 20 fF with propagated clocks:
 
-Clock to output at 20 fF with propagated clocks, in ns:
+===== ====== ======== =================== ===================
+Mode  Ports  Clock    Slowest pin at slow Fastest pin at fast
+===== ====== ======== =================== ===================
+func  sym_*  clk_core 3.517               1.434
+func  out_*  clk_core 3.358               1.151
+func  ring_* clk_ring 2.583               0.780
+shift scan_* clk_core 3.539               1.212
+===== ====== ======== =================== ===================
 
-======= ======== =================== ===================
-Ports   Clock    Slowest pin at slow Fastest pin at fast
-======= ======== =================== ===================
-sym_*   clk_core 3.631               1.484
-out_*   clk_core 3.518               1.206
-ring_*  clk_ring 2.680               0.861
-scan_*  clk_core 3.845 (shift)       1.223 (shift)
-======= ======== =================== ===================
-
-clk_core reaches its sinks after 1.638 ns to 2.630 ns at slow and 0.730 ns to 1.287 ns at fast in
-the model, which has no derates.
-With the late derate of 5% the latest sink is at 2.762 ns at slow, above the 2.7 ns limit.
-The earliest sinks are the macro clock pins on their early tap.
-clk_ring reaches its sinks after 0.987 ns to 1.075 ns at slow.
+In the func model, clk_core reaches its sinks after 1.534 to 2.464 ns at slow and 0.683 to
+1.209 ns at fast, without derates, and clk_ring after 0.856 to 1.059 ns at slow and 0.406 to
+0.503 ns at fast.
+The earliest clk_core sinks are the macro clock pins on their early tap.
+The framer balances its clock against these figures; sign-off's latest register arrival with the
+5% late derate is given in the README.
 
 The pin capacitance includes the block's own wire.
-test_mode carries 1.075 pF at slow, and clk_core 117 fF, clk_ring 112 fF and epoch_strobe 165 fF.
-The sym_* inputs carry at most 44 fF and the ring inputs 92 fF to 176 fF.
-The out_* nets carry 37 fF to 192 fF of wire inside the block.
+clk_core carries 119 fF at slow, clk_ring 207 fF, epoch_strobe 184 fF and test_mode 93 fF (its
+net is buffered since pass_5).
+The sym_* inputs carry at most 39 fF and the ring inputs 90 fF to 177 fF.
+The out_* nets carry 40 fF to 156 fF of wire inside the block.
 
 Pins
 ----
 
 Every signal pin lies on the die edge, about 10 um apart on the routing tracks, and the east edge
 has none.
-The positions are the centres of the pin shapes from the die origin, in um, in run eco_2.
+The positions are the centres of the pin shapes from the die origin, in um, in run pass_5.
 
 ====== ============================================== ======= ===========================
 Edge   Pins, in order                                 Layer   Position
@@ -469,5 +470,5 @@ final database with ``scripts/views/pins.tcl`` and fails on any of the following
 - a north or south edge with a pin missing or a pin of another group, or a pin on the east edge,
 - a line of the abstract's macro that the script does not read.
 
-On eco_2 it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
+On pass_5 it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
 and VSS.

@@ -130,3 +130,39 @@ Weaknesses of these cases:
   fixed core-reset round covers that case), and the rule that a write must land in a ring-only round
   arms only in seed 7.
 
+Proofs of the surviving mutants
+-------------------------------
+
+``make formal`` (tests/formal/, about 26 minutes, outside CI) proves that each of the three
+surviving mutants changes no output it is compared on, and fails on any result of sby other than
+a complete proof (a time-out gave exit 124, a counterexample exit 2).
+``make formal-bad`` (about 14 minutes) passes only when each check ends in a counterexample on a
+mutant that the outputs do show:
+
+================= =============================================== ===============================================
+Check             Bad input                                       What it printed
+================= =============================================== ===============================================
+booth_row         the same change in row 2 (select                booth_row_check.sv:58 failed at step 4
+                  real_digits_q[18])
+coef_enable       coef_en = reading (ring accesses never reach    coef_enable_miter.sv:257 (coef_rdata at a
+                  the coefficient memory)                         completed read) failed at step 8
+read_enable       read enable cleared one read early, so bin 31   read_enable_miter.sv:233 failed at step 151
+                  is never read                                   (abc bmc3, 810 s)
+booth_zero        the lemma stated for x_i == 1 (by hand)         booth_zero_check.sv:25 failed
+formal (target)   FORMAL_TIMEOUT=5; a failing task listed as a    exit 124 or 2, then FAIL: formal: ...
+                  proof
+================= =============================================== ===============================================
+
+Weaknesses of these proofs:
+
+- Two copies of a multiplier are beyond the solvers (one pair of lanes ran 14 minutes on yices), so
+  the product registers are cut out of both copies and held equal where their operands were; the
+  lists of operands come from reading the RTL, and no tool checks that they are complete.
+- The coef_enable and read_enable miters tie test_mode and scan_en low; only booth_row leaves
+  scan_en free.
+- Both copies read one value a cycle from each memory, backed by a proved assertion that they
+  address and write alike; the memories' same-address assertions are left out of the miters.
+- The bad input of read_enable fails on an invariant of the miter at step 151, before any output
+  differs; an output mismatch for it was not seen.
+- EQY on mutant-0 ran 12 minutes and ended with an error, and is not used.
+

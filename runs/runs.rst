@@ -26,6 +26,7 @@ eco_2     53e6695      sign-off (1) -1.82      -44.0      -0.098   0     0      
 pass_4a   53e6695      placement    --         --         not run  --    not routed   --        --      --
 pass_4b   53e6695      placement    --         --         not run  --    not routed   --        --      --
 pass_4    53e6695      sign-off     -0.089     -0.089     +0.022   0     0            0.997     62,264  56.5%
+pass_5    53e6695      sign-off     +0.065     0          -0.064   0     0            0.995     62,112  56.4%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -34,6 +35,7 @@ and pass_2 the flow of 110d5d1;
 place_6 and place_7 stopped in placement.
 pass_4a and pass_4b (flow of 41a1c6d, with timing-driven placement) stopped in global placement with
 GPL-0307; pass_4 is the flow of 4a30744 with its ECO stage, and its figures are of the ECO's database.
+pass_5 is the release run, make signoff in a clean clone of 1a1d80d (flow of 58ec9a5).
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -45,5 +47,6 @@ TNS at slow); pass_1's hold is the shift mode's removal at slow, and its worst f
 Records: place_1.rst, place_2.rst, place_3.rst, place_4.rst, grt_trial_4.rst (a trial global route of
 place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the first full pass),
 pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database),
-rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4_paths.rst;
+rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4_paths.rst, pass_5.rst
+(the release run) with pass_5_paths.rst;
 the own checks' failing inputs are in checks.rst.

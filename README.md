@@ -11,47 +11,54 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![routed design](runs/pass_4.png)
+![routed design](runs/pass_5.png)
 
-The picture is the signed-off database of run pass_4, with north up and fill cells left out.
+The picture is the database of run pass_5, the release run, with north up and fill cells left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, with the memories' wrappers in the channels
 between the pairs; shading is cell density, and orange outlines are the soft blockages at the
 channel mouths.
-runs/pass_4_route.png shows the routed signal wire of the same database against track capacity.
+runs/pass_5_route.png shows the routed signal wire of the same database against track capacity.
 
 ## Status
 
-The design is **not signed off**.
-The latest full run, pass_4, passes DRC, LVS, routing, antennas, the grid, IR drop, power,
-gate-level simulation, equivalence, crossings, coverage, mutants and every hold check, and misses
-setup at slow on one endpoint by 0.089 ns and the slew limit on the test_mode net.
-Those misses have fixes in the flow that a full run has not yet confirmed (signoff/pending).
-runs/pass_4.rst records the run and runs/runs.rst the table of runs.
+Release 1.0 is built from commit 1a1d80d, whose records and documents follow in later commits, and
+the design is **not signed off**.
+`make signoff` from a clean clone of it (run pass_5) and `signoff run signoff/fwdmod.toml --release`
+on the same database both ended in `SIGNOFF FAIL`, with 28 checks passed.
+The design passes DRC, LVS, routing, antennas, the grid, IR drop, power, gate-level simulation,
+equivalence, crossings, coverage, mutants and setup at every corner.
+It misses hold at the fast corner by up to 0.064 ns on 13 endpoints in function mode and by
+0.050 ns on 12 scan paths in shift, the slew limit on one net (2.69 ns against 2.51 ns), and the
+clock-pin slew limit on one register (243 ps against 150 ps), and the own check of
+insertion delay misses by 0.017 ns (2.717 ns against 2.7 ns).
+All of them arose in the full reroute at the end of the repair on the routed database, after that
+repair had met them; signoff/pending gives each with its cause.
+runs/pass_5.rst records the run and runs/runs.rst the table of runs.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | -0.089 ns, one endpoint | pass_4 (sign-off) |
-| hold at slow, typical and fast, both modes | 0 or more | +0.022 ns at fast, the worst of all | pass_4 (sign-off) |
-| clk_ring and clk_scan setup | 0 or more | met | pass_4 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | 66 slew pins (the test_mode net) and one capacitance pin over; fanout met | pass_4 (sign-off) |
-| clock-pin slew at typical | 150 ps | 60.5 ps | pass_4 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.065 ns | pass_5 (sign-off) |
+| hold at slow, typical and fast, both modes | 0 or more | -0.064 ns at fast in function mode (13 endpoints), -0.050 ns in shift (12); met at slow and typical | pass_5 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_5 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | 2 slew pins over at slow (one net); capacitance and fanout met | pass_5 (sign-off) |
+| clock-pin slew at typical | 150 ps | 243 ps on one register, the rest within | pass_5 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_4 (sign-off) |
-| planned size | about 31,000 placed cells | 62,264 cells after routing, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_4 |
-| utilization | 53% at the start | 56.5% after routing | pass_4 (sign-off) |
-| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_4 |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_4 (sign-off) |
-| clk_core insertion delay | 2.7 ns at most | 2.658 ns at slow (mean 2.250 ns, skew 0.708 ns), 1.240 ns at fast | pass_4, make clock-tree |
-| macros ahead of the registers | about 0.4 ns | 0.435 ns on average at slow | pass_4, make clock-tree |
-| static IR drop | 3% a rail | 0.30% (3.57 mV) on the workload's power | pass_4 (sign-off) |
-| DC current density of the grid | the kit's limits | 0.435 of the limit at most (a cell's supply pin, Metal1) | pass_4, make current-density |
-| power on the sustained workload | | 68.7 mW | pass_4 (sign-off) |
-| scan shift through every chain | all chains | 8 chains pass | pass_4, make scan-shift |
-| no control output unknown after reset | none | RTL and final netlist pass | pass_2, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_1 and pass_2, make sky130-compare |
-| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_4, make sky130-counts |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_5 (sign-off) |
+| planned size | about 31,000 placed cells | 62,112 cells after routing, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_5 |
+| utilization | 53% at the start | 56.4% after routing | pass_5 (sign-off) |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_5 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_5 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | 2.717 ns at slow (mean 2.261 ns, skew 0.757 ns), 1.306 ns at fast; 2.658 ns in pass_4 | pass_5, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.383 ns on average at slow | pass_5, make clock-tree |
+| static IR drop | 3% a rail | 0.28% (3.30 mV) on the workload's power | pass_5 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.522 of the limit at most (a cell's supply pin, Metal1) | pass_5, make current-density |
+| power on the sustained workload | | 68.7 mW | pass_5 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_5, make scan-shift |
+| no control output unknown after reset | none | RTL and final netlist pass | pass_5, make reset-state |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_5, make sky130-compare |
+| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_5, make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
 
@@ -64,6 +71,7 @@ Figures come from the runs named, recorded in runs/runs.rst.
 | model/ | the bit-accurate reference model and the case generator |
 | tests/cases/ | generated cases (commands and expected output), with their generator in model/ |
 | tests/faults/ | fault patches that a check must catch |
+| tests/formal/ | the proofs of the surviving mutants (SymbiYosys), with the script that writes the mutated copies |
 | constraints/ | SDC by mode: func.sdc and shift.sdc, sharing environment.sdc |
 | flow/ | the OpenROAD-flow-scripts configuration and hooks (floorplan, pins, grid, scan, placement, clock tree, wire parasitics, the ECO stage, the views), the sky130 reference synthesis |
 | scripts/ | the project's own checks and the layout picture |
@@ -76,7 +84,7 @@ Figures come from the runs named, recorded in runs/runs.rst.
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP SG13G2 and
 sky130 kits in `$PDK_ROOT`, Yosys with read_slang, OpenROAD, KLayout, Verilator 5, Icarus Verilog,
-Tcl, Python 3 with NumPy, and GNU make.
+Tcl, Python 3 with NumPy, SymbiYosys with Yices and Z3 (for `make formal`), and GNU make.
 
 ## Use
 
@@ -119,4 +127,6 @@ Other targets:
 | `make pictures` | pictures of the final layout's cells and routed wire |
 | `make rc-fit` | per-layer wire resistance and capacitance fitted to sign-off's extraction |
 | `make rc-correlation` | the flow's global-route estimate against sign-off on the worst 20 endpoints |
+| `make formal` | proofs that the three surviving mutants change no compared output (sby, about 26 minutes) |
+| `make formal-bad` | the same checks on mutants that outputs do show, each of which must end in a counterexample |
 | `make current-density-bad` | current-density run on three damaged copies of sign-off's currents, each of which must fail |
