@@ -136,6 +136,7 @@ Proofs of the surviving mutants
 ``make formal`` (tests/formal/, about 26 minutes, outside CI) proves that each of the three
 surviving mutants changes no output it is compared on, and fails on any result of sby other than
 a complete proof (a time-out gave exit 124, a counterexample exit 2).
+On commit 4b61657 ``make formal`` passed all seven tasks in 1499 s (booth_row:proof 1 s, booth_zero:yices 1 s, booth_zero:z3 10 s, coef_enable:proof 45 s, coef_enable:proof_z3 916 s, read_enable:proof 27 s, read_enable:proof_z3 499 s).
 ``make formal-bad`` (about 14 minutes) passes only when each check ends in a counterexample on a
 mutant that the outputs do show:
 
