@@ -6,11 +6,19 @@ export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = flow/cts_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
+# delay buffers taken off the front of the register tree after the tree is built (flow/cts.tcl)
+export CTS_REGISTER_DELAY_REMOVE = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 # the routed-database repair keeps setup in hand for the wires that its full route changes: with 0.1 ns,
 # one path of pass_4 ended 0.09 ns short at sign-off
 export ECO_SETUP_MARGIN = 0.3
+# the ECO's full route after its repair moved hold by up to 0.114 ns and lengthened a repaired net's slew by 40%
+# (pass_5: hold -0.064 ns at fast from a 0.05 ns margin, one slew pin 7% over its limit from a 30% margin), so
+# the routed-database repair works to wider margins than the flow's
+export ECO_HOLD_MARGIN = 0.15
+export ECO_SLEW_MARGIN = 50
+export ECO_CAP_MARGIN = 30
 # the stock stage reports time paths from every input, which never ends behind the test-mode clock mux
 export SKIP_REPORT_METRICS = 1
 

@@ -68,6 +68,83 @@ foreach net [$block getNets] {
 }
 utl::report "leaf nets: $split_count clock buffers added"
 
+# far sinks
+# the tree builder leaves some registers on a trunk net far from its driver (pass_5: a history register 550 um
+# from its driver, with 243 ps of clock slew at typical), where the leaf split above, which judges the spread of
+# the loads only, leaves them: each group of sinks more than 400 um from the driver gets a buffer at its centre
+# (and one more every 800 um on the way); the tree's own buffers are left on their legs, since in a trial
+# buffers there added 0.2 ns of insertion delay where the wires detour round the macro column
+set repeat_distance 400000
+set repeat_step 800000
+set repeat_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $repeat_distance} { lappend far [list $iterm $x $y] }
+  }
+  if {![llength $far]} continue
+  foreach group [split_groups $far] {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set steps [expr {max(1, int(ceil((abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($repeat_step))))}]
+    set chain [incr repeat_count]
+    set upstream $net
+    for {set step 1} {$step <= $steps} {incr step} {
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_far_${chain}_$step]
+      set repeat_net [odb::dbNet_create $block clknet_far_${chain}_$step]
+      $repeat_net setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm X] connect $repeat_net
+      $buffer setLocation [expr {$driver_x + ($centre_x - $driver_x) * $step / $steps}] \
+        [expr {$driver_y + ($centre_y - $driver_y) * $step / $steps}]
+      $buffer setPlacementStatus PLACED
+      set upstream $repeat_net
+    }
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $upstream
+    }
+    utl::report [format "[$net getName]: [llength $group] sinks %.0f um away, $steps buffers" \
+      [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]]
+  }
+}
+utl::report "far sinks: $repeat_count groups buffered"
+
+# register tree delay
+# the tree builder delays the register tree's root by a chain of buffers to meet the gated trees, and the
+# registers at the far end of its deepest branch then come latest of all (pass_5: 2.717 ns at slow, at most
+# 2.7); the last CTS_REGISTER_DELAY_REMOVE buffers of that chain are taken out, which moves the register tree
+# earlier against the gated trees, whose latest sinks lay 0.1 ns before it, and leaves the paths between them
+# to the timing repairs
+set register_root [$block findInst clkbuf_regs_0_clk_core]
+set removed 0
+while {$register_root ne "NULL" && $removed < $::env(CTS_REGISTER_DELAY_REMOVE)} {
+  set root_net [[$register_root findITerm A] getNet]
+  set delay_buffer ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match delaybuf_* [[$iterm getInst] getName]]} { set delay_buffer [$iterm getInst] }
+  }
+  if {$delay_buffer eq "" || [llength [$root_net getITerms]] != 2} break
+  set upstream [[$delay_buffer findITerm A] getNet]
+  [$register_root findITerm A] disconnect
+  odb::dbInst_destroy $delay_buffer
+  odb::dbNet_destroy $root_net
+  [$register_root findITerm A] connect $upstream
+  incr removed
+}
+utl::report "register tree: $removed delay buffers removed"
+
 # timing after the tree
 # the stock repair after the tree is skipped, because the port budgets must first count from the registers'
 # mean clock arrival, which the constraints set only once they are read again with the tree built

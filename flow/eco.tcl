@@ -74,19 +74,21 @@ if {$mode eq "shift"} {
   # shift hold
   # in shift the ring registers run on clk_core, so the ring-to-core paths that function mode leaves to the
   # handshake get a hold check; only hold is repaired here, unrouted, before the function-mode round
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   legalize $masters_before
   write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
   exit
 }
 
 # function mode, then routing again
-repair_design_helper
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 legalize $masters_before
 
 # the incremental route of only the changed nets stopped with DRT-1010 on wires that it made to pins off the
-# track grid (macro and port pins), so every signal wire is routed again from a fresh global route
+# track grid (macro and port pins); with those nets routed again as well, the router read the kept wires of
+# pass_5's database as 498,850 shorts, spacing and area violations in its first iteration; so every signal
+# wire is routed again from a fresh global route, and the repair margins above allow for what that changes
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
