@@ -456,6 +456,14 @@ Once the tree stands, any clock net with more than eight loads, and any net that
 registers over more than 250 um, gets a buffer for each group of at most eight nearby loads,
 since the tree builder leaves the roots of small gated trees with 16 loads and hangs a few
 registers straight on long trunk nets.
+A group of sinks more than 400 um from its driver gets a buffer at its centre, with one more every
+800 um on the way, since a register hung on a trunk 550 um from its driver saw 243 ps of clock slew
+at typical (run pass_5); the tree's own legs are left as built, because buffers on them added
+insertion delay where the wires detour round the macro column.
+The tree builder delays the register tree's root by a chain of buffers to meet the gated trees;
+one buffer of that chain is taken off (``CTS_REGISTER_DELAY_REMOVE``), which moves the register
+tree earlier against the gated trees and keeps the latest register under the 2.7 ns insertion
+target, and the paths between the trees are left to the timing repairs.
 The constraints are read again once the tree is built, so that the port budgets count from the
 registers' mean arrival, and slew, capacitance and timing are repaired there at both corners.
 
@@ -471,6 +479,12 @@ Hold is repaired on the routed database, on parasitics extracted as sign-off ext
 in shift, where the ring registers run on clk_core and the ring-to-core paths get a hold check, then
 in function mode together with slew, capacitance and setup; every signal net is then routed again,
 and antenna diodes and the detailed route repeat until no net breaks the rule (``make eco``).
+Since that route moves hold by up to about 0.11 ns and lengthens some repaired nets, the repair works
+to a hold margin of 0.15 ns at both corners and a slew margin of 50%, wider than the flow's 0.05 ns
+and 30%.
+A route of only the changed nets was tried on pass_5's database and failed: the router cannot read
+back its own wires at macro and port pins off the track grid (DRT-1010), and with those nets routed
+again as well it read the kept wires as about 500,000 violations.
 Sign-off judges that database.
 
 Scan chains
