@@ -1,11 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
-if {$mode eq "shift"} {
-  load_design 5_route.odb shift.sdc
-} else {
-  load_design 5_4_eco_shift.odb 5_route.sdc
+if {$mode eq "func"} {
+  load_design 5_route.odb 5_route.sdc
   source $::env(FLOW_SDC_FILE)
+} else {
+  load_design 5_4_eco_func.odb shift.sdc
 }
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
@@ -70,19 +70,24 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-if {$mode eq "shift"} {
-  # shift hold
-  # in shift the ring registers run on clk_core, so the ring-to-core paths that function mode leaves to the
-  # handshake get a hold check; only hold is repaired here, unrouted, before the function-mode round
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$mode eq "func"} {
+  # function mode: slew, capacitance, setup and hold, unrouted
+  repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
+  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   legalize $masters_before
-  write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
+  write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
   exit
 }
 
-# function mode, then routing again
-repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# shift hold, then routing again
+# in shift the ring registers run on clk_core, so the ring-to-core paths that function mode leaves to the
+# handshake get a hold check; this round comes last, so that no later repair changes the scan paths that it
+# counted (pass_5, shift first: 12 scan paths -0.050 ns at fast); its margin is narrower than function mode's,
+# since its paths are short and only the route moves them; in pass_6 a margin of 0.15 ns took in 1,093
+# endpoints, the layout ended with 1,515 hold delay cells (pass_5: 329), most in the congested south logic, and
+# the route detoured a net there to 402 fF
+set shift_hold_margin 0.08
+repair_timing -hold -hold_margin $shift_hold_margin -verbose
 legalize $masters_before
 
 # the incremental route of only the changed nets stopped with DRT-1010 on wires that it made to pins off the
@@ -117,7 +122,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# 5_route.sdc stays the function-mode constraints that the stage started from
 
 # timing after the round
 extract_as_signoff 5_4_eco_after
