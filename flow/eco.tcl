@@ -1,11 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
-if {$mode eq "func"} {
-  load_design 5_route.odb 5_route.sdc
-  source $::env(FLOW_SDC_FILE)
+if {$mode eq "shift"} {
+  load_design 5_route.odb shift.sdc
 } else {
-  load_design 5_4_eco_func.odb shift.sdc
+  load_design 5_4_eco_shift.odb 5_route.sdc
+  source $::env(FLOW_SDC_FILE)
 }
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
@@ -70,24 +70,19 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-if {$mode eq "func"} {
-  # function mode: slew, capacitance, setup and hold, unrouted
-  repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
-  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$mode eq "shift"} {
+  # shift hold
+  # in shift the ring registers run on clk_core, so the ring-to-core paths that function mode leaves to the
+  # handshake get a hold check; only hold is repaired here, unrouted, before the function-mode round
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   legalize $masters_before
-  write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
+  write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
   exit
 }
 
-# shift hold, then routing again
-# in shift the ring registers run on clk_core, so the ring-to-core paths that function mode leaves to the
-# handshake get a hold check; this round comes last, so that no later repair changes the scan paths that it
-# counted (pass_5, shift first: 12 scan paths -0.050 ns at fast); its margin is narrower than function mode's,
-# since its paths are short and only the route moves them; in pass_6 a margin of 0.15 ns took in 1,093
-# endpoints, the layout ended with 1,515 hold delay cells (pass_5: 329), most in the congested south logic, and
-# the route detoured a net there to 402 fF
-set shift_hold_margin 0.08
-repair_timing -hold -hold_margin $shift_hold_margin -verbose
+# function mode, then routing again
+repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 legalize $masters_before
 
 # the incremental route of only the changed nets stopped with DRT-1010 on wires that it made to pins off the
@@ -118,11 +113,46 @@ while {[check_antennas] && [incr round] <= 3} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# slew and capacitance on the routed wires
+# the full route detours some nets round the hold cells (pass_6: a net of 128 um routed to 402 fF, 5.2 ns of
+# slew, and 11 capacitance pins over 300 fF), so the round ends with a repair on the wires as extracted, within
+# 10% of the limits, and an incremental route of the nets that it changed, in this session, where the router
+# keeps the wires that it made, as it does for the antenna rounds; should that route fail, every signal wire is
+# routed again
+extract_as_signoff 5_4_eco_routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -verbose -slew_margin 10 -cap_margin 10 -match_cell_footprint
+legalize $masters_before
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_electrical.rpt
+if {[catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+} message]} {
+  utl::warn FLW 343 "eco: incremental route after the electrical repair failed ($message); all signal wires routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_electrical_full.rpt -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+}
+set round 0
+while {[check_antennas] && [incr round] <= 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/5_route.odb
-# 5_route.sdc stays the function-mode constraints that the stage started from
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 # timing after the round
 extract_as_signoff 5_4_eco_after
