@@ -30,6 +30,8 @@ pass_5    53e6695      sign-off     +0.065     0          -0.064   0     0      
 trial_6a  53e6695      global route -0.429     -4.08      -0.227   0     not routed   --        --      --
 trial_6b  53e6695      global route -0.409     -0.409     -0.224   0     not routed   --        --      --
 trial_6c  53e6695      ECO route    --         --         --       --    498,850      --        --      --
+pass_6    53e6695      sign-off     +0.271     0          +0.056   0     0            1.016     63,411  57.1%
+pass_7    53e6695      ECO          --         --         --       --    not routed   --        --      --
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -43,6 +45,10 @@ trial_6a and trial_6b rebuild pass_5's clock tree and global route with a change
 (figures from the flow's global-route parasitics, hold at slow and fast); trial_6c is the ECO stage
 with a route of the changed nets only, on pass_5's routed database, stopped in its second detailed-route
 iteration (the DRC count is the router's first iteration); trial_6b is the flow of 0c82a93.
+pass_6 is make signoff in a clean clone of 0c82a93 (pass_6.rst).
+pass_7 is the ECO stage of ca6ad13 (function mode first, shift hold last) on pass_6's routed database,
+stopped in its route once its function round had taken 1,099 hold cells (function mode checks the
+scan inputs too).
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -55,5 +61,5 @@ Records: place_1.rst, place_2.rst, place_3.rst, place_4.rst, grt_trial_4.rst (a 
 place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the first full pass),
 pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database),
 rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4_paths.rst, pass_5.rst
-(the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c);
+(the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c), pass_6.rst;
 the own checks' failing inputs are in checks.rst.
