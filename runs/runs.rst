@@ -32,6 +32,7 @@ trial_6b  53e6695      global route -0.409     -0.409     -0.224   0     not rou
 trial_6c  53e6695      ECO route    --         --         --       --    498,850      --        --      --
 pass_6    53e6695      sign-off     +0.271     0          +0.056   0     0            1.016     63,411  57.1%
 pass_7    53e6695      ECO          --         --         --       --    not routed   --        --      --
+pass_8    53e6695      sign-off     +0.270     0          +0.056   0     0            1.016     63,417  57.1%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -49,6 +50,8 @@ pass_6 is make signoff in a clean clone of 0c82a93 (pass_6.rst).
 pass_7 is the ECO stage of ca6ad13 (function mode first, shift hold last) on pass_6's routed database,
 stopped in its route once its function round had taken 1,099 hold cells (function mode checks the
 scan inputs too).
+pass_8 is make signoff at 7b92fb8 in a copy of pass_6's clone, whose stages up to routing had the same
+inputs, so that only the ECO stage, sign-off and the own checks ran (pass_8.rst).
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -61,5 +64,5 @@ Records: place_1.rst, place_2.rst, place_3.rst, place_4.rst, grt_trial_4.rst (a 
 place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the first full pass),
 pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database),
 rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4_paths.rst, pass_5.rst
-(the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c), pass_6.rst;
+(the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c), pass_6.rst, pass_8.rst with pass_8_paths.rst;
 the own checks' failing inputs are in checks.rst.
