@@ -486,7 +486,7 @@ A route of only the changed nets was tried on pass_5's database and failed: the 
 back its own wires at macro and port pins off the track grid (DRT-1010), and with those nets routed
 again as well it read the kept wires as about 500,000 violations.
 The stage ends with a repair of slew and capacitance on the extracted routed wires, within 10% of the
-limits, and a route of the nets that it changed in the same session, where the router keeps the wires
+limits, and a route of the nets that it changed in the same OpenROAD process, where the router keeps the wires
 that it made, as for the antenna rounds.
 That repair rebuilds a net from its placement estimate, so a net that the route detoured stays as it
 is (run pass_8: one net of 128 um routed 1,960 um long through the south logic, where the shift-mode

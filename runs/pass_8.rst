@@ -8,7 +8,7 @@ stage up to routing as it was and ran the ECO stage, the sky130 reference, sign-
 checks anew.
 A full rebuild from synthesis was not run for this commit; pass_6 is the run from a clean clone.
 The ECO differs from pass_6's in one step at its end: slew and capacitance are repaired on the
-extracted wires (within 10% of the limits), and the changed nets are routed again in the same session.
+extracted wires (within 10% of the limits), and the changed nets are routed again in the same OpenROAD process.
 
 ECO stage
 ---------
@@ -24,7 +24,7 @@ The new round saw the routed nets as sign-off does::
   [INFO RSZ-0034] Found 1 slew violations.  [INFO RSZ-0036] Found 25 capacitance violations.
   [INFO RSZ-0038] Inserted 6 buffers in 29 nets.
 
-and the detailed route of the changed nets, in the session that had routed the rest, ended with no
+and the detailed route of the changed nets, in the process that had routed the rest, ended with no
 violation (6 in its first iteration), with no antenna violation after it::
 
   function, after:  worst slack max 0.270     worst slack min 0.056
