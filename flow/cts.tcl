@@ -258,6 +258,8 @@ foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
   utl::report [format "[get_full_name $pin]: %.3f ns ahead of the registers' mean" [expr {$register_mean - [get_property $pin arrival_max_rise]}]]
 }
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # repair
 # slew, capacitance and fanout first, since the tree and the legalization moved loads, then timing
 # test_mode is constant under case analysis in the flow's constraints, so neither the port buffers nor
