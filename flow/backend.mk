@@ -13,10 +13,11 @@ export SETUP_SLACK_MARGIN = 0.0
 # the routed-database repair keeps setup in hand for the wires that its full route changes: with 0.1 ns,
 # one path of pass_4 ended 0.09 ns short at sign-off
 export ECO_SETUP_MARGIN = 0.3
-# the ECO's full route after its repair moved hold by up to 0.114 ns and lengthened a repaired net's slew by 40%
-# (pass_5: hold -0.064 ns at fast from a 0.05 ns margin, one slew pin 7% over its limit from a 30% margin), so
-# the routed-database repair works to wider margins than the flow's
-export ECO_HOLD_MARGIN = 0.15
+# the ECO routes only the nets that it changed and keeps the clock tree's wires, so hold moves little after its
+# repair (trial on pass_8's database: the shift round's worst hold 0.050 ns as repaired and 0.050 ns once its
+# nets were routed and extracted), and the repair works to the flow's hold margin; the full route of earlier
+# passes moved hold by up to 0.114 ns and took a 0.15 ns margin, which put 1,515 delay cells in pass_8
+export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 50
 export ECO_CAP_MARGIN = 30
 # the stock stage reports time paths from every input, which never ends behind the test-mode clock mux

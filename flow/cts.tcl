@@ -253,12 +253,13 @@ while {![llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPU
 }
 hang_on_tap ring_mux [list $mux_clock_pin] [list [expr {$ring_latency + 0.15}] [expr {$ring_latency + 0.35}]]
 
+# the parasitics are estimated again after the scan order, which removes buffers and their nets
+source [file join [file dirname [info script]] scan_order.tcl]
+
 estimate_parasitics -placement
 foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
   utl::report [format "[get_full_name $pin]: %.3f ns ahead of the registers' mean" [expr {$register_mean - [get_property $pin arrival_max_rise]}]]
 }
-
-source [file join [file dirname [info script]] scan_order.tcl]
 
 # repair
 # slew, capacitance and fanout first, since the tree and the legalization moved loads, then timing

@@ -53,15 +53,22 @@ finish: route
 	$(ORFS) finish
 	$(call stamp,finish,$(FINISH_INPUTS))
 
-# repair on the routed database with sign-off's parasitics: shift hold, then function mode, routed again,
+# repair on the routed database with sign-off's parasitics: shift hold, function mode, slew and capacitance on
+# the routed wires, and shift hold on the final wires, each round routing only the nets that it changed;
 # finished and streamed as the flow variant eco
 eco: finish
 	$(if $(filter $(call inputs_hash,$(ECO_INPUTS)),$(shell cat $(ECO_RESULTS)/.eco.hash 2>/dev/null)),,rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/fwdmod/eco $(FLOW_WORK)/reports/ihp-sg13g2/fwdmod/eco $(FLOW_WORK)/objects/ihp-sg13g2/fwdmod/eco)
 	test -f $(ECO_RESULTS)/6_final.gds || { \
 	  mkdir -p $(ECO_RESULTS) && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
 	  cp constraints/shift.sdc $(ECO_RESULTS)/shift.sdc && \
-	  ECO_MODE=shift $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift run && \
-	  ECO_MODE=func $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run && \
+	  ECO_MODE=shift ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_extract run && \
+	  ECO_MODE=shift ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift run && \
+	  ECO_MODE=func ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_func_extract run && \
+	  ECO_MODE=func ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_func run && \
+	  ECO_MODE=electrical ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_electrical_extract run && \
+	  ECO_MODE=electrical ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_electrical run && \
+	  ECO_MODE=shift_final ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_shift_final_extract run && \
+	  ECO_MODE=shift_final ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_shift_final run && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds; }
 	echo $(call inputs_hash,$(ECO_INPUTS)) > $(ECO_RESULTS)/.eco.hash
 

@@ -2,8 +2,10 @@
 # the chains were stitched by placement alone, before the tree existed, so that neighbours in a chain often hang
 # on leaves under different clock gates, whose arrivals differ by up to 0.3 ns (pass_8: 691 of the 803 chain
 # links that the ECO's shift round found under its hold margin joined flops under different gates); each chain
-# keeps its flops and its ends and is ordered again: its clock gates, then each gate's leaves, then each leaf's
-# flops, every level along the chain's old path (up the western half of its stripe and down the eastern half)
+# keeps its flops and its ends and is ordered again: its leaves along the chain's old path (up the western half
+# of its stripe and down the eastern half), then each leaf's flops along it; ordering by clock gate first left
+# 166 links across gates but lengthened the links from 198 to 328 mm, and the global route then read 10% more
+# wire and a setup miss of 3.1 ns (trial scan_gate)
 proc scan_leaf {inst} {
   set net [[$inst findITerm CLK] getNet]
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
@@ -106,29 +108,15 @@ proc scan_centroid {units} {
   return [list [expr {$sx / [llength $units]}] [expr {$sy / [llength $units]}]]
 }
 proc scan_order {units} {
-  # clock gates, then their leaves, then each leaf's flops, each level along the chain's path
-  global scan_gates
-  set by_gate {}
-  foreach unit $units {
-    set leaf [scan_leaf [lindex $unit 0]]
-    if {![dict exists $scan_gates $leaf]} { dict set scan_gates $leaf [scan_gate $leaf] }
-    set gate [dict get $scan_gates $leaf]
-    set members [expr {[dict exists $by_gate $gate $leaf] ? [dict get $by_gate $gate $leaf] : {}}]
-    lappend members $unit
-    dict set by_gate $gate $leaf $members
+  # leaves along the chain's path, then each leaf's flops along it
+  set by_leaf {}
+  foreach unit $units { dict lappend by_leaf [scan_leaf [lindex $unit 0]] $unit }
+  set leaf_items {}
+  dict for {leaf members} $by_leaf {
+    set flop_items [lmap unit $members {concat [[lindex $unit 0] getLocation] [list $unit]}]
+    lappend leaf_items [concat [scan_centroid $members] [list [scan_path_order $flop_items]]]
   }
-  set gate_items {}
-  dict for {gate leaves} $by_gate {
-    set leaf_items {}
-    set all {}
-    dict for {leaf members} $leaves {
-      set flop_items [lmap unit $members {concat [[lindex $unit 0] getLocation] [list $unit]}]
-      lappend leaf_items [concat [scan_centroid $members] [list [scan_path_order $flop_items]]]
-      lappend all {*}$members
-    }
-    lappend gate_items [concat [scan_centroid $all] [list [concat {*}[scan_path_order $leaf_items]]]]
-  }
-  set ordered [concat {*}[scan_path_order $gate_items]]
+  set ordered [concat {*}[scan_path_order $leaf_items]]
   # the last flop drives scan_out, so it must be one that reset clears
   for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
     if {[scan_has_reset [lindex $ordered $last end]]} break
