@@ -475,22 +475,29 @@ extraction (Metal2 to Metal5 at 0.125 to 0.185 fF/um and 0.44 ohm/um, 20 ohm a c
 capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at fast) and a further 10% at slow,
 which brings the global-route estimate of the worst endpoints to within about 10% of sign-off.
 Slew, capacitance and setup are repaired at global route.
-Hold is repaired on the routed database, on parasitics extracted as sign-off extracts them: first
-in shift, where the ring registers run on clk_core and the ring-to-core paths get a hold check, then
-in function mode together with slew, capacitance and setup; every signal net is then routed again,
-and antenna diodes and the detailed route repeat until no net breaks the rule (``make eco``).
-Since that route moves hold by up to about 0.11 ns and lengthens some repaired nets, the repair works
-to a hold margin of 0.15 ns at both corners and a slew margin of 50%, wider than the flow's 0.05 ns
-and 30%.
-A route of only the changed nets was tried on pass_5's database and failed: the router cannot read
-back its own wires at macro and port pins off the track grid (DRT-1010), and with those nets routed
-again as well it read the kept wires as about 500,000 violations.
-The stage ends with a repair of slew and capacitance on the extracted routed wires, within 10% of the
-limits, and a route of the nets that it changed in the same OpenROAD process, where the router keeps the wires
-that it made, as for the antenna rounds.
-That repair rebuilds a net from its placement estimate, so a net that the route detoured stays as it
-is (run pass_8: one net of 128 um routed 1,960 um long through the south logic, where the shift-mode
-hold margin put most of 1,515 hold delay cells).
+Hold is repaired on the routed database, on parasitics extracted as sign-off extracts them, in four
+rounds (``make eco``): shift hold, where the ring registers run on clk_core and the ring-to-core paths
+get a hold check; function mode, with slew, capacitance, setup and hold; slew and capacitance once
+more on the routed wires; and shift hold on the final wires.
+Each round routes only the nets whose pins it changed (a net's pins, with each cell's master, place and
+orientation, are compared before and after the repair): their old wires are removed, the incremental
+global route lays them among the stored guides of the rest, and the detailed route keeps every other
+wire as it is, the clock tree's among them; antenna diodes and the detailed route then repeat until no
+net breaks the rule.
+Each round extracts in an OpenROAD session of its own and repairs in the next, since the extractor
+rewrites every wire that it reads so that a path can turn into a point with a wire extension, and the
+router, reading such a wire in a new session, takes the turn for a diagonal and stops (DRT-1010; see
+the pending list).
+The tree's non-default rule (double spacing) is taken off the clock nets before the ECO's route: read
+back, the router took its own clock wires beside cell pins for violations of that rule and routed
+about 150 clock nets again, and without the rule a round trip of the routed database (load,
+incremental global route, detailed route, no change) reads no violation and changes no wire.
+Since only the changed nets move, the rounds repair hold to the flow's margin of 0.05 ns at both
+corners, with 50% of slew and 30% of capacitance in hand in function mode.
+repair_design rebuilds a net from its placement estimate and cannot see a net that routed far longer
+than its pins lie apart, so the third round gives each net still over a limit on the extracted wires a
+stronger driver of the same function, or a buffer beside its driver, chosen from the net's routed
+length with a quarter in hand.
 Sign-off judges that database.
 
 Scan chains
@@ -501,6 +508,12 @@ The seven chains of clk_core take equal shares of its flops in stripes from west
 climbing the western half of its stripe and returning through the eastern half, so that both
 ends lie near the south edge.
 The ring domain's 184 flops form chain 7.
+Once the clock tree is built, each chain keeps its flops and its ends and is ordered again by clock
+leaf: its leaves follow the chain's path, and each leaf's flops follow one another, so that most
+neighbours share a leaf and the hold of a chain link no longer depends on the skew between distant
+leaves (on pass_8's tree, links across leaves fell from 4,711 to 1,655 and links across clock gates
+from 1,880 to 851, for 14% more link length); ordering by clock gate first left 166 links across
+gates, but lengthened the links by two thirds and cost 3.1 ns of setup at global route.
 A synchronizer's second stage follows its first stage directly, so that the first stage feeds
 nothing else in any mode, and every chain ends on a flop that reset clears, since the last flop
 drives scan_out in functional mode too.
