@@ -191,14 +191,36 @@ proc liberty_max_capacitance {} {
   return $limits
 }
 
-# routed capacitance at slow: the wire at sign-off's mean of 0.176 fF/um (Metal2 to Metal5, times 1.12) and
-# 5 fF for each load pin
-proc routed_capacitance {net} {
-  global block
+# routed length of a net in um, from its stored wire
+proc routed_length {net} {
   set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
+  if {$wire eq "NULL"} { return 0.0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $previous]} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$op <= 3} {
+      set previous {}
+    }
+  }
+  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# routed capacitance at slow: 0.2 fF/um of wire and 5 fF for each load pin (pass_8: the net of
+# u_cfg_regs/_9382_, routed 1,960 um long, read 402 fF at sign-off's slow corner)
+proc routed_capacitance {net} {
+  set length [routed_length $net]
   set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]]
-  return [list $length [expr {$length * 0.176e-3 + $loads * 0.005}]]
+  return [list $length [expr {$length * 0.2e-3 + $loads * 0.005}]]
 }
 
 proc electrical_choice {limits master load} {
@@ -224,7 +246,13 @@ proc electrical_repair {} {
   set unread 0
   foreach line [split $text "\n"] {
     if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^\s*(\S+)\s} $line -> pin_name] || [set pin [get_pins -quiet $pin_name]] eq ""} {
+    if {![regexp {^\s*(\S+)\s} $line -> pin_name]} {
+      incr unread
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+    if {$pin eq ""} {
       incr unread
       continue
     }
