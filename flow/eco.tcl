@@ -286,6 +286,49 @@ proc electrical_repair {} {
   return $changes
 }
 
+# fanout over Liberty's limit of 8: the loads farthest from the driver, as many as are over 7, move to a
+# buffer at their centre, so that the driver keeps 7 loads and the buffer
+proc fanout_repair {} {
+  global block
+  with_output_to_variable text { report_check_types -max_fanout -violators }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    regexp {^\s*(\S+)\s} $line -> pin_name
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+    if {$pin eq ""} { utl::error FLW 343 "eco fanout: violator line not read" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set changes 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco fanout: $name has no cell driver and is left"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set excess [expr {[llength $loads] + [llength [$net getBTerms]] - 7}]
+    if {$excess < 2} continue
+    set moved [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$excess - 1}]]
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / double([llength $moved]) / $dbu}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / double([llength $moved]) / $dbu}]
+    puts [format "eco fanout: %s drives %d loads; %d of them move to a buffer at (%.1f, %.1f)" $name [llength $loads] [llength $moved] $cx $cy]
+    insert_buffer -net $name -load_pins [get_pins [lmap load $moved {lindex $load 3}]] -buffer_cell sg13g2_buf_2 \
+      -location [list $cx $cy] -buffer_name eco_fanout_$changes -net_name eco_fanout_net_$changes
+    incr changes
+  }
+  return $changes
+}
+
 if {$step eq "extract"} {
   extract_as_signoff 5_4_eco_${mode}_before
   exit
@@ -329,6 +372,7 @@ switch $mode {
   }
   electrical {
     electrical_repair
+    fanout_repair
   }
 }
 legalize $masters_before
