@@ -33,6 +33,11 @@ trial_6c  53e6695      ECO route    --         --         --       --    498,850
 pass_6    53e6695      sign-off     +0.271     0          +0.056   0     0            1.016     63,411  57.1%
 pass_7    53e6695      ECO          --         --         --       --    not routed   --        --      --
 pass_8    53e6695      sign-off     +0.270     0          +0.056   0     0            1.016     63,417  57.1%
+trial_9a  53e6695      ECO route    --         --         --       --    253, then 0  --        --      --
+trial_9b  53e6695      global route -0.030     -0.114     -0.117   0     not routed   --        --      --
+trial_9c  53e6695      global route -3.092     -4.193     -0.324   0     not routed   --        --      --
+trial_9d  53e6695      global route -0.041     -0.127     -0.245   0     not routed   --        --      --
+trial_9e  53e6695      ECO          +0.407     0          +0.024   0     0            --        --      --
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -52,6 +57,12 @@ stopped in its route once its function round had taken 1,099 hold cells (functio
 scan inputs too).
 pass_8 is make signoff at 7b92fb8 in a copy of pass_6's clone, whose stages up to routing had the same
 inputs, so that only the ECO stage, sign-off and the own checks ran (pass_8.rst).
+trial_9a to trial_9e start from pass_8's stages (trials_9.rst): trial_9a is the round trip of its routed
+database with no change (253 violations in the first iteration with the tree's non-default rule on,
+none with it off), trial_9b its placement at a density of 0.52, trial_9c and trial_9d its tree and
+global route with the scan chains ordered by clock gate and by clock leaf, and trial_9e the ECO stage of
+the flow of 3b3a168 to f33c38a on its routed database, with figures from the ECO's own extraction
+(function mode).
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -64,5 +75,6 @@ Records: place_1.rst, place_2.rst, place_3.rst, place_4.rst, grt_trial_4.rst (a 
 place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the first full pass),
 pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database),
 rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4_paths.rst, pass_5.rst
-(the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c), pass_6.rst, pass_8.rst with pass_8_paths.rst;
+(the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c), pass_6.rst, pass_8.rst with pass_8_paths.rst, trials_9.rst
+(trial_9a to trial_9e);
 the own checks' failing inputs are in checks.rst.

@@ -116,9 +116,14 @@ The own checks are also targets of their own:
 | `make sky130-compare` | the sustained workload on the final IHP and the sky130 netlists, cycle for cycle |
 
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (GDS), and `make eco`, the
-repair on the routed database with parasitics extracted as sign-off extracts them (hold in shift,
-then slew, capacitance, setup and hold in function mode, every net routed again, antenna rounds),
-as the flow variant eco, which sign-off and the own checks read.
+repair on the routed database with parasitics extracted as sign-off extracts them, as the flow
+variant eco, which sign-off and the own checks read.
+It runs four rounds (hold in shift; slew, capacitance, setup and hold in function mode; drivers sized
+or buffered from their nets' routed length; hold in shift on the final wires), and each round routes
+only the nets that it changed, with antenna rounds, and keeps every other wire, the clock tree's
+among them.
+Each round extracts in an OpenROAD session of its own, since the detailed router misreads wires that
+the extractor has rewritten (DRT-1010); that tool fault is listed in signoff/pending.
 
 Other targets:
 
