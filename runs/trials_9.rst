@@ -156,17 +156,19 @@ non-default rule on, and the electrical round had no fanout repair yet.
 Hold is the worst of slow and fast in the round's mode; "as repaired" is the repair's own view, on
 the extracted wires of the kept nets and placement estimates of the changed ones.
 
-============ ============ ============ ============ ============== ========= ======================
-round        endpoints    cells added  hold as     hold once      nets      kept nets rerouted
-             repaired                  repaired    routed (ns)    changed   by the router (clock)
-============ ============ ============ ============ ============== ========= ======================
-shift        144          71 delay     +0.050       +0.050         308       203 (114, rule on)
-function     35 hold      20 delay,    +0.050       +0.029         305       175 (11)
-                          43 buffers,
-                          53 resized
-electrical   3 cap pins   3 resized    +0.029       +0.024         6         2 (0)
-shift_final  5            --           +0.051       --             8         --
-============ ============ ============ ============ ============== ========= ======================
+============ ============ ============== ============ ============== ========= ======================
+round        endpoints    reported by    hold as      hold once      nets      kept nets rerouted
+             repaired     the repair     repaired     routed (ns)    changed   by the router (clock)
+============ ============ ============== ============ ============== ========= ======================
+shift        144          71 hold        +0.050       +0.050         308       203 (114, rule on)
+                          buffers
+function     35 hold      20 hold        +0.050       +0.029         305       175 (11)
+                          buffers, 43
+                          buffers, 53
+                          resized
+electrical   3 cap pins   3 resized      +0.029       +0.024         6         2 (0)
+shift_final  5            --             +0.051       +0.050         8         3 (1)
+============ ============ ============== ============ ============== ========= ======================
 
 The function round read setup at +0.389 ns before and +0.407 ns once routed; the shift round's
 hold read +0.041 ns at the start of shift_final, after the other rounds' routes.
@@ -181,4 +183,7 @@ on nets routed 1.3 to 1.7 mm long) and one fanout pin (a flop driving 9 loads) w
 electrical round sized the three drivers from their routed length, and the fanout repair added
 since moves the two farthest loads of such a net to a buffer (on that database, with no violator
 left after it).
-The ECO added 91 delay cells in the shift and function rounds, against 1,249 in pass_8's ECO.
+Delay cells (``sg13g2_dlygate*``) in the database, counted by a script: 264 before the ECO, 419
+after the shift round, 439 after the function round and 443 at the end, against 1,513 at the end of
+pass_8's ECO; in the shift round the repair reported 71 hold buffers, while the database gained 155
+delay cells and 28 instances, so the repair also turned existing cells into delay cells.
