@@ -54,8 +54,8 @@ The IHP figures are the slower of rise and fall at a clock slew of 0.107 ns and 
 The sky130 macros come with a typical corner only, so their figures are estimates, and the
 sky130 build is synthesized but never timed.
 On IHP the 512x32 leaves about 2 ns of the 8.68 ns cycle for wire, setup and uncertainty, which
-is why the macro clocks are taken from an earlier tap of the tree (0.383 ns ahead of the registers
-on average at slow, run pass_5).
+is why the macro clocks are taken from an earlier tap of the tree (0.348 ns ahead of the registers
+on average at slow, run pass_9).
 
 The pins differ as follows.
 None of them reaches a port of the block, so the chip has no access to the macros' BIST.
@@ -129,7 +129,7 @@ TopMetal1                    north-south 6 um             100 um a net, VDD   th
 TopMetal2                                                                     left to the chip
 ============================ =========== ================ =================== ====================================
 
-The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_5).
+The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_9).
 The chip joins its TopMetal2 grid to them with TopVia2, along their length, and routes nothing of
 its own on TopMetal1 or below over the block.
 
@@ -144,11 +144,11 @@ sustained workload (``test=workload``).
 ====================================== ================ ======================================== =============
 Figure                                 Limit            Measured                                 Run
 ====================================== ================ ======================================== =============
-static drop on VDD                     3%               0.28% (3.30 mV)                          pass_5
-static drop on VSS                     3%               0.23% (2.71 mV)                          pass_5
-power on the sustained workload                         68.7 mW, of which 23.7 mW in the clock   pass_5
+static drop on VDD                     3%               0.27% (3.28 mV)                          pass_9
+static drop on VSS                     3%               0.27% (3.26 mV)                          pass_9
+power on the sustained workload                         68.8 mW, of which 23.7 mW in the clock   pass_9
                                                         network (about 57 mA from VDD)
-grid current density                   the kit's DC     0.522 of the limit at most               pass_5
+grid current density                   the kit's DC     0.535 of the limit at most               pass_9
                                        limits
 ====================================== ================ ======================================== =============
 
@@ -164,8 +164,8 @@ clk_ring runs at 40 MHz and is asynchronous to clk_core.
 Periods and uncertainties are given in the design plan (Clocks, resets and modes).
 
 The clk_core insertion delay must be 2.7 ns at most, to balance with the framer.
-Run pass_5 measured 2.717 ns at slow to the latest register (mean 2.261 ns) and 1.306 ns at fast
-(``make clock-tree``), so the limit is missed by 0.017 ns; run pass_4 measured 2.658 ns.
+Run pass_9 measured 2.694 ns at slow to the latest register (mean 2.236 ns) and 1.232 ns at fast
+(``make clock-tree``), within the limit by 0.006 ns.
 
 Modes
 ~~~~~
@@ -187,7 +187,7 @@ are bypassed, so both reset pins reach the flops directly and must be held high 
 shift.
 Chain *n* runs from scan_in[*n*] to scan_out[*n*].
 Chains 0 to 6 hold 905 to 907 clk_core flops each, and chain 7 the ring domain's 184 flops
-(run pass_5, ``make scan-shift``).
+(run pass_9, ``make scan-shift``).
 Only shift is timed.
 Capture, with test_mode high and scan_en low, is not constrained.
 
@@ -226,8 +226,8 @@ Port budgets
 
 The budgets are the delays outside the block, from the specification (statement of work,
 Targets, and interface, Ports).
-Each counts from the mean arrival of its clock at the block's registers, which was 2.15 ns for
-clk_core and 1.04 ns for clk_ring at slow in run pass_5.
+Each counts from the mean arrival of its clock at the block's registers, which was 2.13 ns for
+clk_core and 1.04 ns for clk_ring at slow in run pass_9.
 Every input is sampled by a register at its pin and every output comes from a register, with no
 path from an input port to an output port.
 Inputs are driven by sg13g2_buf_2 (the clocks by sg13g2_buf_8), and every output carries 20 fF.
@@ -258,7 +258,7 @@ constraints.
 stage, ``build/ihp/results/ihp-sg13g2/fwdmod/eco/6_final.odb`` (``VIEWS_ODB``), and takes the GDS
 and the flow's SDC from beside it.
 With that default the flow runs first, and with any other database it does not.
-Every figure in this section comes from run pass_5, the release run, which is not signed off.
+Every figure in this section comes from run pass_9, the release run of 1.1, which is signed off.
 
 ===================================== ==================================================================
 File                                  Contents
@@ -372,26 +372,27 @@ A chip without that tool can use the written constraints of each model, in which
 pins are already resolved.
 They carry no driving cell on the clock ports and belong to one corner each.
 
-Figures of pass_5
+Figures of pass_9
 ~~~~~~~~~~~~~~~~~
 
-The views of run pass_5 (the release run), as ``scripts/views/figures.py`` printed them, in ns.
+The views of run pass_9 (the release run of 1.1), as ``scripts/views/figures.py`` printed them, in
+ns.
 Port slack in the block's own timing, with the budgets of the SDC, extracted parasitics and 5% OCV
 derates, worst of each group:
 
 ===== ======= ========= ========== ========== ========= =========
 Mode  Ports   Direction Setup slow Setup fast Hold slow Hold fast
 ===== ======= ========= ========== ========== ========= =========
-func  epoch_* input     2.392      3.196      0.640     0.209
-func  out_*   output    3.528      4.430      0.534     0.166
-func  ring_*  input     11.990     12.791     0.479     0.109
-func  ring_*  output    11.476     12.613     0.811     0.288
-func  rst_*   input     5.660      7.391
-func  scan_*  input     3.358      5.181      0.419     0.051
-func  sym_*   input     2.955      3.867      0.296     0.091
-func  sym_*   output    2.963      3.945      1.253     0.433
-shift every   input     22.932     27.307     0.289     0.048
-shift every   output    28.153     29.104     0.541     0.169
+func  epoch_* input     2.421      3.196      0.639     0.219
+func  out_*   output    3.653      4.475      0.485     0.148
+func  ring_*  input     12.023     12.803     0.466     0.105
+func  ring_*  output    11.515     12.625     0.824     0.293
+func  rst_*   input     5.591      7.374
+func  scan_*  input     3.275      5.156      0.712     0.210
+func  sym_*   input     2.894      3.838      0.375     0.126
+func  sym_*   output    3.004      3.965      1.214     0.414
+shift every   input     22.773     27.268     0.369     0.123
+shift every   output    28.210     29.149     0.491     0.151
 ===== ======= ========= ========== ========== ========= =========
 
 Requirements at the block pins in the models, the worst pin and edge of each group (a negative
@@ -400,12 +401,13 @@ setup lets the data arrive after the clock edge at the pin):
 ===== ======= ======== ========== ========== ========= =========
 Mode  Ports   Clock    Setup slow Setup fast Hold slow Hold fast
 ===== ======= ======== ========== ========== ========= =========
-func  sym_*   clk_core -0.716     -0.382     1.474     0.687
-func  epoch_* clk_core -0.942     -0.504     1.114     0.565
-func  ring_*  clk_ring 0.237      -0.025     0.233     0.211
-func  scan_*  clk_core -0.837     -0.456     1.330     0.718
-shift ring_*  clk_core -0.653     -0.402     1.124     0.588
-shift rst_*   clk_core 4.292      1.319      1.144     0.594
+func  sym_*   clk_core -0.628     -0.340     1.373     0.642
+func  epoch_* clk_core -0.938     -0.488     1.097     0.546
+func  ring_*  clk_ring 0.196      -0.039     0.253     0.217
+func  scan_*  clk_core -0.613     -0.373     1.016     0.550
+func  scan_*  clk_ring 0.227      -0.029     -0.043    0.098
+shift ring_*  clk_core -0.687     -0.411     1.137     0.589
+shift rst_*   clk_core 4.466      1.369      1.101     0.553
 ===== ======= ======== ========== ========== ========= =========
 
 Clock to output at 20 fF with propagated clocks:
@@ -413,31 +415,30 @@ Clock to output at 20 fF with propagated clocks:
 ===== ====== ======== =================== ===================
 Mode  Ports  Clock    Slowest pin at slow Fastest pin at fast
 ===== ====== ======== =================== ===================
-func  sym_*  clk_core 3.517               1.434
-func  out_*  clk_core 3.358               1.151
-func  ring_* clk_ring 2.583               0.780
-shift scan_* clk_core 3.539               1.212
+func  sym_*  clk_core 3.454               1.400
+func  out_*  clk_core 3.213               1.119
+func  ring_* clk_ring 2.555               0.787
+shift scan_* clk_core 3.460               1.189
 ===== ====== ======== =================== ===================
 
-In the func model, clk_core reaches its sinks after 1.534 to 2.464 ns at slow and 0.683 to
-1.209 ns at fast, without derates, and clk_ring after 0.856 to 1.059 ns at slow and 0.406 to
-0.503 ns at fast.
+In the func model, clk_core reaches its sinks after 1.579 to 2.449 ns at slow and 0.703 to
+1.139 ns at fast, without derates, and clk_ring after 0.863 to 1.072 ns at slow and 0.410 to
+0.509 ns at fast.
 The earliest clk_core sinks are the macro clock pins on their early tap.
 The framer balances its clock against these figures; sign-off's latest register arrival with the
 5% late derate is given in the README.
 
 The pin capacitance includes the block's own wire.
-clk_core carries 119 fF at slow, clk_ring 207 fF, epoch_strobe 184 fF and test_mode 93 fF (its
-net is buffered since pass_5).
-The sym_* inputs carry at most 39 fF and the ring inputs 90 fF to 177 fF.
-The out_* nets carry 40 fF to 156 fF of wire inside the block.
+clk_core carries 120 fF at slow, clk_ring 213 fF, epoch_strobe 162 fF and test_mode 94 fF.
+The sym_* inputs carry at most 43 fF and the ring inputs 99 fF to 174 fF.
+The out_* nets carry 38 fF to 160 fF of wire inside the block.
 
 Pins
 ----
 
 Every signal pin lies on the die edge, about 10 um apart on the routing tracks, and the east edge
 has none.
-The positions are the centres of the pin shapes from the die origin, in um, in run pass_5.
+The positions are the centres of the pin shapes from the die origin, in um, in run pass_9.
 
 ====== ============================================== ======= ===========================
 Edge   Pins, in order                                 Layer   Position
@@ -470,5 +471,5 @@ final database with ``scripts/views/pins.tcl`` and fails on any of the following
 - a north or south edge with a pin missing or a pin of another group, or a pin on the east edge,
 - a line of the abstract's macro that the script does not read.
 
-On pass_5 it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
+On pass_9 it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
 and VSS.

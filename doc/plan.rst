@@ -493,11 +493,17 @@ back, the router took its own clock wires beside cell pins for violations of tha
 about 150 clock nets again, and without the rule a round trip of the routed database (load,
 incremental global route, detailed route, no change) reads no violation and changes no wire.
 Since only the changed nets move, the rounds repair hold to the flow's margin of 0.05 ns at both
-corners, with 50% of slew and 30% of capacitance in hand in function mode.
+corners, with 50% of slew and 30% of capacitance in hand in function mode (run pass_9: the route of
+the changed nets moved hold by 0.009 ns in shift and 0.032 ns in function mode at the worst
+endpoint, against up to 0.114 ns for the full route of earlier passes, and the layout holds 345
+delay cells against pass_8's 1,513).
+The router still moves some kept nets beside the changed ones, a few clock nets among them (ten in
+pass_9's function round), since neither the wire type nor dont_touch holds a wire.
 repair_design rebuilds a net from its placement estimate and cannot see a net that routed far longer
 than its pins lie apart, so the third round gives each net still over a limit on the extracted wires a
 stronger driver of the same function, or a buffer beside its driver, chosen from the net's routed
-length with a quarter in hand.
+length with a quarter in hand, and a net over Liberty's fanout limit of 8 gives its farthest loads,
+as many as are over 7, to a buffer at their centre.
 Sign-off judges that database.
 
 Scan chains

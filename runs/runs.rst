@@ -38,6 +38,7 @@ trial_9b  53e6695      global route -0.030     -0.114     -0.117   0     not rou
 trial_9c  53e6695      global route -3.092     -4.193     -0.324   0     not routed   --        --      --
 trial_9d  53e6695      global route -0.041     -0.127     -0.245   0     not routed   --        --      --
 trial_9e  53e6695      ECO          +0.407     0          +0.024   0     0            --        --      --
+pass_9    53e6695      sign-off     +0.419     0          +0.028   0     0            0.997     62,189  56.5%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -63,6 +64,9 @@ none with it off), trial_9b its placement at a density of 0.52, trial_9c and tri
 global route with the scan chains ordered by clock gate and by clock leaf, and trial_9e the ECO stage of
 the flow of 3b3a168 to f33c38a on its routed database, with figures from the ECO's own extraction
 (function mode).
+pass_9 is make signoff in a clean clone of f33c38a, stopped after its ECO stage and started again
+at 0f8caff in the same clone, which changes no input of the flow (pass_9.rst); it is signed off and
+is release 1.1.
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -76,5 +80,5 @@ place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the
 pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database),
 rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4_paths.rst, pass_5.rst
 (the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c), pass_6.rst, pass_8.rst with pass_8_paths.rst, trials_9.rst
-(trial_9a to trial_9e);
+(trial_9a to trial_9e), pass_9.rst (release 1.1) with pass_9_paths.rst;
 the own checks' failing inputs are in checks.rst.

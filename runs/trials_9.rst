@@ -141,9 +141,13 @@ trial_9b placed pass_8's floorplan at a density of 0.52: the inflation fell to 7
 spread further, but the global route read the same usage (27.73% against 27.39%, Metal2 52.3%
 against 48.8%), 0.6% more wire and a setup WNS of -0.030 ns against +0.012 ns.
 The density stays at 0.62.
-The crowding of the south logic came with pass_8's ECO delay cells, most of them in the bins from
-x 400 to 800 um and y 0 to 800 um; the hold margin of 0.05 ns and the route of the changed nets
-alone remove them at their cause.
+The hold delay cells are not the cause of the dense south either: pass_9, with 345 delay cells
+against pass_8's 1,513, shows the same dense south logic in its route picture (runs/pass_9_route.png;
+the picture script counts 1,099 pixels over half their track capacity against pass_8's 772, at a mean
+usage of 12.0% against 11.8%, with 2.6% more wire from the scan order).
+In both pictures the densest wire lies in the south logic west of the two south macros (the symbol
+input buffer and the spreader state), where the symbol bus enters; no run has moved logic into the
+north-west room, and the open finding stands as that.
 
 The ECO on pass_8's routed database (trial_9e)
 ----------------------------------------------

@@ -11,55 +11,57 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![routed design](runs/pass_8.png)
+![routed design](runs/pass_9.png)
 
-The picture is the database of run pass_8, the last run, with north up and fill cells left out.
+The picture is the database of run pass_9, the last run and release 1.1, with north up and fill cells
+left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, with the memories' wrappers in the channels
 between the pairs; shading is cell density, and orange outlines are the soft blockages at the
 channel mouths.
-runs/pass_8_route.png shows the routed signal wire of the same database against track capacity.
+runs/pass_9_route.png shows the routed signal wire of the same database against track capacity.
 
 ## Status
 
-The design is **not signed off**: its last run, pass_8 (commit 7b92fb8), ended in `SIGNOFF FAIL`
-with 30 checks passed and one failed, electrical.
-pass_8 is `make signoff` in a copy of the clean clone of pass_6 (commit 0c82a93), whose stages up
-to routing had byte-identical inputs, so that make ran the ECO stage, sign-off and the own checks
-anew; pass_6 itself, from a clean clone, ended the same way with 29 passed (record failed then, as
-runs/signoff.csv still held pass_5's figures).
-Setup and hold pass in both modes at every corner, as do the clock checks, DRC, LVS, routing,
-antennas, the grid, IR drop, power, gate-level simulation, equivalence, crossings, coverage, mutants
-and the record; every own check passes, the insertion delay with 2.643 ns.
-Electrical fails on one net, u_cfg_regs/_9382_/Y, whose pins stand 128 um apart and which the ECO's
-full route took 1,960 um long (402 fF, 5.17 ns of slew at slow), and on 8 more pins over 300 fF.
-signoff/pending gives the cause and the three attempts made; runs/pass_8.rst records the run and
-runs/runs.rst the table of runs.
-Release 1.0 (commit 1a1d80d, run pass_5) is the last release; no release has been made since.
+The design is **signed off**: run pass_9 ended in `SIGNOFF PASS fwdmod: 31 passed; not applicable:
+frozen, rebuilt, levels`, every own check passed, and `signoff run --release` on its database gave
+the same verdict.
+pass_9 is `make signoff` in a clean clone of commit f33c38a, run through the ECO stage and started
+again at 0f8caff in the same clone, which adds only records and runs/signoff.csv from pass_9's own
+database and takes the electrical row off signoff/pending; make's content hashes left every stage
+of the flow as built (runs/pass_9.rst).
+Release 1.1 is tag fwdmod-1.1 at 0f8caff, with the views of `make views` from pass_9's database
+(doc/integration.rst).
+The ECO stage now routes only the nets that it changed and keeps the others' wires, the clock
+tree's among them, and works to a hold margin of 0.05 ns: the layout holds 345 hold delay cells
+against pass_8's 1,513, and no net is over a slew, capacitance or fanout limit.
+One tool fault stands in signoff/pending under a 'tool:' reason: the detailed router misreads wires
+that the extractor has rewritten (DRT-1010), so the ECO extracts in an OpenROAD session of its own.
+The clk_core insertion delay is 2.694 ns at slow against at most 2.7 ns, 6 ps in hand.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.270 ns | pass_8 (sign-off) |
-| hold at slow, typical and fast, both modes | 0 or more | +0.056 ns (fast, both modes) | pass_8 (sign-off) |
-| clk_ring and clk_scan setup | 0 or more | met | pass_8 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | 2 slew pins over at slow on one net (5.17 ns against 2.51), 9 pins over 300 fF (worst 402 fF); fanout met | pass_8 (sign-off) |
-| clock-pin slew at typical | 150 ps | 68.0 ps at most | pass_8 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.419 ns | pass_9 (sign-off) |
+| hold at slow, typical and fast, both modes | 0 or more | +0.028 ns (fast, both modes) | pass_9 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_9 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 288 fF of 300 at slow | pass_9 (sign-off) |
+| clock-pin slew at typical | 150 ps | 90.4 ps at most | pass_9 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_8 (sign-off) |
-| planned size | about 31,000 placed cells | 63,417 cells after routing, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_8 |
-| utilization | 53% at the start | 57.1% after routing | pass_8 (sign-off) |
-| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_8 |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_8 (sign-off) |
-| clk_core insertion delay | 2.7 ns at most | 2.643 ns at slow (mean 2.234 ns, skew 0.715 ns), 1.252 ns at fast | pass_8, make clock-tree |
-| macros ahead of the registers | about 0.4 ns | 0.358 ns on average at slow | pass_8, make clock-tree |
-| static IR drop | 3% a rail | 0.29% (3.45 mV) on the workload's power | pass_8 (sign-off) |
-| DC current density of the grid | the kit's limits | 0.582 of the limit at most | pass_8, make current-density |
-| power on the sustained workload | | 69.0 mW | pass_8 (sign-off) |
-| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_8, make scan-shift |
-| no control output unknown after reset | none | RTL and final netlist pass | pass_8, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_8, make sky130-compare |
-| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_8, make sky130-counts |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_9 (sign-off) |
+| planned size | about 31,000 placed cells | 62,189 cells after routing, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_9 (sign-off) |
+| utilization | 53% at the start | 56.5% after routing | pass_9 (sign-off) |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_9 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_9 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | 2.694 ns at slow (mean 2.236 ns, skew 0.744 ns), 1.232 ns at fast | pass_9, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.348 ns on average at slow | pass_9, make clock-tree |
+| static IR drop | 3% a rail | 0.27% (3.28 mV) on the workload's power | pass_9 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.535 of the limit at most | pass_9, make current-density |
+| power on the sustained workload | | 68.8 mW | pass_9 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_9, make scan-shift |
+| no control output unknown after reset | none | RTL and final netlist pass | pass_9, make reset-state |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_9, make sky130-compare |
+| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_9, make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
 
@@ -102,7 +104,7 @@ targets (`make check-floorplan`) and `signoff run --early` on the placed databas
 `make signoff` rebuilds the design from a clean checkout to GDS (`make finish`, results in
 build/ihp), synthesizes the sky130 reference, runs the whole sign-off and then the project's own
 checks, and passes only on SIGNOFF PASS with every own check passing.
-It takes about two hours on eight threads.
+It takes about three hours on eight threads (pass_9: 1 h 53 min to the end of the ECO stage, then about an hour for sign-off and the own checks).
 The own checks are also targets of their own:
 
 | Target | Check |
