@@ -484,9 +484,9 @@ orientation, are compared before and after the repair): their old wires are remo
 global route lays them among the stored guides of the rest, and the detailed route keeps every other
 wire as it is, the clock tree's among them; antenna diodes and the detailed route then repeat until no
 net breaks the rule.
-Each round extracts in an OpenROAD session of its own and repairs in the next, since the extractor
+Each round extracts in an OpenROAD process of its own and repairs in the next, since the extractor
 rewrites every wire that it reads so that a path can turn into a point with a wire extension, and the
-router, reading such a wire in a new session, takes the turn for a diagonal and stops (DRT-1010; see
+router, reading such a wire in a new process, takes the turn for a diagonal and stops (DRT-1010; see
 the pending list).
 The tree's non-default rule (double spacing) is taken off the clock nets before the ECO's route: read
 back, the router took its own clock wires beside cell pins for violations of that rule and routed

@@ -8,7 +8,7 @@ ECO stage, stopped there by a script, and started again at 0f8caff in the same c
 since nothing fails under it there); no input of the flow changed, so make's content hashes left
 every stage as it was and the second start ran the sky130 reference, sign-off and the own checks.
 The flow differs from pass_8's in the scan order after the tree (flow/scan_order.tcl) and in the ECO
-stage (flow/eco.tcl): four rounds, each extracting in an OpenROAD session of its own and routing
+stage (flow/eco.tcl): four rounds, each extracting in an OpenROAD process of its own and routing
 only the nets that it changed, with the tree's non-default rule taken off, a hold margin of
 0.05 ns, and a round that sizes or buffers drivers from their nets' routed length.
 The trials that led to it are in trials_9.rst.
@@ -25,7 +25,7 @@ did; the detailed route ended with no violation after 12 iterations and one ante
 ECO stage
 ---------
 
-Each round's figures as its sessions printed them: slack at the start (the round's mode, worst of
+Each round's figures as its processes printed them: slack at the start (the round's mode, worst of
 slow and fast, extracted as sign-off extracts), as repaired (the repair's own view: extracted wires
 for the kept nets, placement estimates for the changed ones) and once routed (extracted again after
 the database was written).

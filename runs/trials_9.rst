@@ -9,7 +9,7 @@ Round trip of the routed database
 ---------------------------------
 
 pass_8's routed database before its ECO (``5_route.odb`` of the base flow) was loaded in a new
-OpenROAD session, its fill cells removed, and run through ``global_route -start_incremental``,
+OpenROAD process, its fill cells removed, and run through ``global_route -start_incremental``,
 ``global_route -end_incremental`` and ``detailed_route`` with no change in between.
 Each net's stored wire (paths, points, extensions and vias) was compared before and after.
 
@@ -52,22 +52,22 @@ The router writes each segment as a path of its own.
 OpenRCX's ``extract_parasitics`` rewrites the wires that it reads into ordered paths, in which a path
 can run on through a turn into a point with a wire extension: a script that counts such turns found
 none in the routed database as stored and 2,848 on 649 nets after ``extract_parasitics`` in the same
-session.
+process.
 The router's reader ends a path at a turn only where the next point has no extension, so it joins
 the segment before such a turn with the one after it into a diagonal, which is what DRT-1010 reports.
-The first trial of the new ECO, which extracted and routed in one session, stopped with 54 DRT-1010
+The first trial of the new ECO, which extracted and routed in one process, stopped with 54 DRT-1010
 in its first iteration, on nets such as ``u_history/net5571`` near the macro pins.
 The wires are correct; the reader misreads them.
-It stands in signoff/pending under a 'tool:' reason, and the ECO extracts in a session of its own,
-writes the parasitics to SPEF, and repairs and routes in the next session, which reads the database
+It stands in signoff/pending under a 'tool:' reason, and the ECO extracts in a process of its own,
+writes the parasitics to SPEF, and repairs and routes in the next process, which reads the database
 as the router wrote it.
 With that, the trial's shift round routed its 308 changed nets with no DRT-1010 (666 violations in
 the first iteration, 0 in the fourth).
 
-trial_6c's 498,850 violations came from a router that read, in the session of the extraction, the
+trial_6c's 498,850 violations came from a router that read, in the process of the extraction, the
 rewritten wires of the nets that it kept, after the wires of 1,006 nets at macro and port pins had been
 destroyed as well; that trial was not repeated.
-With the extraction in a session of its own, the rounds of trial_9e (below) read 666 and 2,311
+With the extraction in a process of its own, the rounds of trial_9e (below) read 666 and 2,311
 violations in their first iterations and 0 at the end.
 
 Hold endpoints by group (pass_8, shift round)
@@ -152,7 +152,7 @@ north-west room, and the open finding stands as that.
 The ECO on pass_8's routed database (trial_9e)
 ----------------------------------------------
 
-The ECO stage of the new flow (four rounds, each extracting in a session of its own and routing only
+The ECO stage of the new flow (four rounds, each extracting in a process of its own and routing only
 the nets that it changed, hold margin 0.05 ns) on pass_8's routed database before its ECO, at six
 threads.
 Its first rounds ran scripts from before the last changes: the shift round kept the tree's

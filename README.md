@@ -36,7 +36,7 @@ The ECO stage now routes only the nets that it changed and keeps the others' wir
 tree's among them, and works to a hold margin of 0.05 ns: the layout holds 345 hold delay cells
 against pass_8's 1,513, and no net is over a slew, capacitance or fanout limit.
 One tool fault stands in signoff/pending under a 'tool:' reason: the detailed router misreads wires
-that the extractor has rewritten (DRT-1010), so the ECO extracts in an OpenROAD session of its own.
+that the extractor has rewritten (DRT-1010), so the ECO extracts in an OpenROAD process of its own.
 The clk_core insertion delay is 2.694 ns at slow against at most 2.7 ns, 6 ps in hand.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
@@ -124,7 +124,7 @@ It runs four rounds (hold in shift; slew, capacitance, setup and hold in functio
 or buffered from their nets' routed length; hold in shift on the final wires), and each round routes
 only the nets that it changed, with antenna rounds, and keeps every other wire, the clock tree's
 among them.
-Each round extracts in an OpenROAD session of its own, since the detailed router misreads wires that
+Each round extracts in an OpenROAD process of its own, since the detailed router misreads wires that
 the extractor has rewritten (DRT-1010); that tool fault is listed in signoff/pending.
 
 Other targets:
