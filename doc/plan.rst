@@ -498,7 +498,7 @@ the changed nets moved hold by 0.009 ns in shift and 0.032 ns in function mode a
 endpoint, against up to 0.114 ns for the full route of earlier passes, and the layout holds 345
 delay cells against pass_8's 1,513).
 The router still moves some kept nets beside the changed ones, a few clock nets among them (ten in
-pass_9's function round), since neither the wire type nor dont_touch holds a wire.
+pass_9's function round); holding those wires was not tried.
 repair_design rebuilds a net from its placement estimate and cannot see a net that routed far longer
 than its pins lie apart, so the third round gives each net still over a limit on the extracted wires a
 stronger driver of the same function, or a buffer beside its driver, chosen from the net's routed

@@ -52,9 +52,10 @@ shift_final 3 hold endpoints, 2 hold        hold +0.026 +0.051      +0.028     4
 The detailed routes read 252, 2,535, 89 and 12 violations in their first iterations and ended with
 none; antenna diodes took one more route in the shift round and two in the function round (21 and
 2 nets).
-Every clock net kept its wire in the shift, electrical and last rounds; in the function round the
-repair resized ten flops, whose clock leaves were routed again, and the router moved ten more clock
-nets beside changed nets, among them ``clknet_0_clk_core_regs``.
+No repair changed a clock net's pins except in the function round, where cells on ten clock nets were
+resized and those nets routed again; beside the changed nets the router moved 5 clock nets in the
+shift round and 10 in the function round, among them ``clknet_0_clk_core_regs``, and none in the
+other two rounds (holding those wires was not tried).
 The route of the changed nets moved hold by 0.009 ns in shift and 0.032 ns in function mode at
 the worst endpoint, against up to 0.114 ns for pass_8's full route, so the margin of 0.05 ns left
 +0.018 ns and more.

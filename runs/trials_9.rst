@@ -16,7 +16,7 @@ Each net's stored wire (paths, points, extensions and vias) was compared before 
 ================================= ================= ============== ===========================
 trial                             first iteration   end            wires changed (of 61,703)
 ================================= ================= ============== ===========================
-round trip as stored              253 violations    0, iteration 3 177, every one a clock net
+round trip as stored              253 violations    0, iteration 3 177 (see below)
 round trip, non-default rule off  0 violations      0, iteration 0 0 (geometry)
 ================================= ================= ============== ===========================
 
@@ -27,10 +27,11 @@ pin, the VSS rail or a neighbour, for example::
     srcs: net:clknet_0_u_rotator\/stage_clk\[6\] inst:clkbuf_split_28
     bbox = (438.3450, 841.1150) - (438.5700, 841.4050) on Layer Metal1
 
-The 146 nets that carry the tree's non-default rule (``CTS_NDR_*``: the default width and twice the
-default spacing on Metal1 to Metal5) are the clock nets that the router then routed again.
-The router accepted its own clock wires beside the pins in the first route and reads them as
-violations of the double spacing when it reads them back.
+146 nets carry the tree's non-default rule (``CTS_NDR_*``: the default width and twice the default
+spacing on Metal1 to Metal5); a round trip stopped after its first iteration changed the wires of
+146 nets, every one a clock net, and the full round trip changed 177.
+The first route ended with no violation, so the router had accepted those clock wires beside the
+pins, and it reads them as violations of the double spacing when it reads them back.
 With the rule taken off those 146 nets, the round trip reads no violation and leaves the geometry of
 every wire as it was; only the rule markers drop out of the stored wires.
 A fill cell is not the cause: with and without fill cells the round trip gave the same 253.
@@ -49,8 +50,8 @@ The stored wire of ``out_q[13]`` in pass_8's routed database is orthogonal::
 
 and the round trip above, which reads every stored wire, gave no DRT-1010.
 The router writes each segment as a path of its own.
-OpenRCX's ``extract_parasitics`` rewrites the wires that it reads into ordered paths, in which a path
-can run on through a turn into a point with a wire extension: a script that counts such turns found
+OpenRCX's ``extract_parasitics`` rewrites the wires that it reads, so that a path can run on through
+a turn into a point with a wire extension: a script that counts such turns found
 none in the routed database as stored and 2,848 on 649 nets after ``extract_parasitics`` in the same
 process.
 The router's reader ends a path at a turn only where the next point has no extension, so it joins
@@ -64,9 +65,9 @@ as the router wrote it.
 With that, the trial's shift round routed its 308 changed nets with no DRT-1010 (666 violations in
 the first iteration, 0 in the fourth).
 
-trial_6c's 498,850 violations came from a router that read, in the process of the extraction, the
-rewritten wires of the nets that it kept, after the wires of 1,006 nets at macro and port pins had been
-destroyed as well; that trial was not repeated.
+trial_6c's router read, in the process of the extraction, the rewritten wires of the nets that it
+kept, after the wires of 1,006 nets at macro and port pins had been destroyed as well; its 498,850
+violations were not analysed further, and that trial was not repeated.
 With the extraction in a process of its own, the rounds of trial_9e (below) read 666 and 2,311
 violations in their first iterations and 0 at the end.
 
@@ -94,8 +95,8 @@ under different clock gates, for example a link from ``u_ifft32/step_q[4]`` on t
 (clock at 0.942 ns) to ``u_history/slot_written[15]`` on the far register leaf 109 (1.231 ns),
 -0.104 ns.
 Most of them missed only the margin: 124 endpoints lay under 0.05 ns and 54 under zero.
-The 0.15 ns margin, set for the full route that moved hold by up to 0.114 ns, put most of pass_8's
-1,249 ECO delay cells on endpoints that met hold already.
+Of the 1,080 endpoints that the 0.15 ns margin, set for the full route that moved hold by up to
+0.114 ns, sent to the repair, 1,026 met hold already.
 
 Scan order after the tree
 -------------------------
@@ -178,8 +179,8 @@ The function round read setup at +0.389 ns before and +0.407 ns once routed; the
 hold read +0.041 ns at the start of shift_final, after the other rounds' routes.
 So the route of the changed nets moved the worst hold by 0.021 ns at most, against 0.114 ns for the
 full route of earlier passes, and the ECO repairs to the flow's margin of 0.05 ns.
-The router still reroutes some kept nets next to the changed ones (wire type and dont_touch do not
-hold it), among them 11 clock leaves in the function round; those are within the 0.021 ns.
+The router still reroutes some kept nets next to the changed ones, among them 11 clock nets in the
+function round; their effect is inside the 0.021 ns. Holding those wires was not tried.
 Each round's first iteration read 666, 2,311, 139 and 33 violations, and each ended with none;
 antenna diodes took two more detailed routes in the function round (24 and 2 nets).
 After the function round, three capacitance pins (up to 0.33 pF, on buffers that repair_design put
