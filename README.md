@@ -33,7 +33,8 @@ of the flow as built (runs/pass_9.rst).
 Release 1.1 is tag fwdmod-1.1 at 0f8caff, with the views of `make views` from pass_9's database
 (doc/integration.rst).
 The ECO stage now routes only the nets that it changed and keeps the others' wires, the clock
-tree's among them, and works to a hold margin of 0.05 ns: the layout holds 345 hold delay cells
+tree's among them, bar a few that the router moves beside the changed nets (15 clock nets in
+pass_9), and works to a hold margin of 0.05 ns: the layout holds 345 hold delay cells
 against pass_8's 1,513, and no net is over a slew, capacitance or fanout limit.
 One tool fault stands in signoff/pending under a 'tool:' reason: the detailed router misreads wires
 that the extractor has rewritten (DRT-1010), so the ECO extracts in an OpenROAD process of its own.
@@ -122,8 +123,8 @@ repair on the routed database with parasitics extracted as sign-off extracts the
 variant eco, which sign-off and the own checks read.
 It runs four rounds (hold in shift; slew, capacitance, setup and hold in function mode; drivers sized
 or buffered from their nets' routed length; hold in shift on the final wires), and each round routes
-only the nets that it changed, with antenna rounds, and keeps every other wire, the clock tree's
-among them.
+only the nets that it changed, with antenna rounds, and keeps the other wires, the clock tree's
+among them, bar a few that the router moves beside the changed nets.
 Each round extracts in an OpenROAD process of its own, since the detailed router misreads wires that
 the extractor has rewritten (DRT-1010); that tool fault is listed in signoff/pending.
 
