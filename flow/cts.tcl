@@ -35,11 +35,14 @@ foreach net [$block getNets] {
     if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm; continue }
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $iterm $x $y]
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend sinks [list $iterm $x $y] }
+    if {![regexp {^sg13g2_(buf_|s?lgcp_)} [[[$iterm getInst] getMaster] getName]]} { lappend sinks [list $iterm $x $y] }
   }
   if {$driver eq ""} continue
 
-  # registers on a trunk keep the trunk's other loads, and only they move to local buffers
+  # registers on a trunk keep the trunk's other loads, and only they move to local buffers; clock gates stay on
+  # the trunk, since a gate's pin loads the wire little and a buffer in front of it delays a branch that the tree
+  # builder has already balanced (pass_9: such buffers in front of the reply and seed gates of cfg_regs made
+  # their registers the latest of all, 2.694 ns at slow)
   if {[llength $loads] > 8} {
     set groups [split_groups $loads]
   } elseif {[llength $sinks] && [spread $loads] > 250000} {
@@ -277,3 +280,5 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+source [file join [file dirname [info script]] spare_check.tcl]

@@ -417,6 +417,7 @@ puts "eco $mode: kept nets rerouted: [lrange $moved 0 29]"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source [file join [file dirname [info script]] spare_check.tcl]
 write_db $::env(RESULTS_DIR)/$result
 # the finished database carries the function mode's constraints
 switch $mode {

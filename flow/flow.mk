@@ -10,7 +10,8 @@ OPENROAD_CHECK = openroad -no_splash -threads 8 -exit
 FLOW_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv))
 SYNTH_INPUTS = $(FLOW_CONFIG) $(FLOW_RTL) $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/floorplan.tcl flow/ring_domain.tcl flow/io.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/rc.tcl flow/place.tcl flow/global_place.tcl flow/scan_chains.tcl
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/rc.tcl flow/place.tcl flow/global_place.tcl flow/scan_chains.tcl flow/spares.tcl \
+  flow/spare_check.tcl
 CTS_INPUTS = $(PLACE_INPUTS) flow/backend.mk flow/cts_macros.tcl flow/cts.tcl flow/scan_order.tcl
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/route.tcl
 FINISH_INPUTS = $(ROUTE_INPUTS)

@@ -11,3 +11,7 @@ foreach region [$block getRegions] {
 }
 
 source [file join [file dirname [info script]] scan_chains.tcl]
+
+# spare cells
+# placed after the chains are stitched, so that scan never takes a spare flop
+source [file join [file dirname [info script]] spares.tcl]

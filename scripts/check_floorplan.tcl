@@ -207,20 +207,60 @@ foreach net [$block getNets] {
 }
 
 # scan
-# every flop must be a scan flop from the floorplan on
+# every flop must be a scan flop from the floorplan on, but for the spare flops, whose clock and reset are tied
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set has_clock [expr {[$inst findITerm CLK] ne "NULL"}]
   set has_scan [expr {[$inst findITerm SCD] ne "NULL"}]
-  if {$has_clock && [$inst findITerm Q] ne "NULL" && !$has_scan} {
+  if {!$has_clock || [$inst findITerm Q] eq "NULL" || $has_scan} continue
+  set tied 1
+  foreach pin {CLK RESET_B} {
+    set net [[$inst findITerm $pin] getNet]
+    set drivers {}
+    if {$net ne "NULL"} {
+      set drivers [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [[[$iterm getInst] getMaster] getName] : [continue]}}]
+    }
+    if {$drivers ne "sg13g2_tielo"} { set tied 0 }
+  }
+  if {$tied && [odb::dbIntProperty_find $inst spare_x] ne "NULL"} {
+    incr spare_flops
+  } else {
     incr plain_flops
   }
 }
 if {$plain_flops} {
   fail "$plain_flops flops are not scan flops"
 }
+puts "spare flops, clock and reset tied low: $spare_flops"
+
+# spares
+# the clusters keep off the macros with their halo and off the channel mouths
+set spares 0
+set keepouts [lmap blockage [$block getBlockages] {$blockage getBBox}]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} { lappend keepouts [$macro getBBox] }
+}
+set halo [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[odb::dbIntProperty_find $inst spare_x] eq "NULL"} continue
+  incr spares
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "FIRM"} { fail "spare [$inst getName] is [$inst getPlacementStatus]" }
+  foreach keepout $keepouts {
+    if {[$box xMin] < [$keepout xMax] + $halo && [$keepout xMin] - $halo < [$box xMax] &&
+        [$box yMin] < [$keepout yMax] + $halo && [$keepout yMin] - $halo < [$box yMax]} {
+      fail "spare [$inst getName] lies within 10 um of a macro or channel mouth"
+    }
+  }
+}
+set record [odb::dbIntProperty_find $block spare_cells]
+if {$record eq "NULL" || [$record getValue] != $spares} {
+  fail "$spares spares placed against a record of [expr {$record eq "NULL" ? "none" : [$record getValue]}]"
+}
+puts "spares: $spares"
 # chains
 # each chain is traced from its scan input through port and repair buffers, scan data pin by scan data pin, to
 # its scan output gate

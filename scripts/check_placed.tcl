@@ -41,10 +41,25 @@ foreach line $warnings {
 
 # unconstrained endpoints
 # a scan input with no net yet (the chains are stitched after placement) is counted apart and does not fail
+# a spare flop's clock sits on a tie cell of its cluster, so its clock pin is unclocked by design and is counted
+# apart, as long as the tie drives it
+proc spare_tied_clock {iterm} {
+  set inst [$iterm getInst]
+  if {[odb::dbIntProperty_find $inst spare_x] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} { return 0 }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach driver [$net getITerms] {
+    if {[$driver getIoType] eq "OUTPUT" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"
+        && [odb::dbIntProperty_find [$driver getInst] spare_x] ne "NULL"} { return 1 }
+  }
+  return 0
+}
 sta::redirect_string_begin
 check_setup -verbose
 set report [sta::redirect_string_end]
 set unstitched 0
+set spare_clocks 0
+set unclocked ""
 foreach line [split $report "\n"] {
   if {[regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
@@ -52,14 +67,24 @@ foreach line [split $report "\n"] {
       incr unstitched
       continue
     }
+    if {$inst ne "NULL" && $iterm ne "NULL" && [spare_tied_clock $iterm]} {
+      incr spare_clocks
+      continue
+    }
     fail "unconstrained or unclocked: $inst_name/$pin_name"
   } elseif {[regexp {^\s+(\S+)$} $line -> port_name]} {
     fail "unconstrained or unclocked: $port_name"
+  } elseif {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> unclocked]} {
+    continue
   } elseif {[regexp {^Warning: (.*)$} $line -> message] && ![string match "*unconstrained endpoints*" $message]} {
     fail "check_setup: $message"
   }
 }
+if {$unclocked ne "" && $unclocked != $spare_clocks} {
+  fail "check_setup: $unclocked unclocked register pins, $spare_clocks of them spare flops with a tied clock"
+}
 puts "unconnected scan pins (chains not stitched yet): $unstitched"
+puts "spare flops with a tied clock: $spare_clocks"
 
 # macros
 set core [$block getCoreArea]

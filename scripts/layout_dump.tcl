@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
   set kind cell
   if {[[$inst getMaster] isBlock]} {
     set kind macro
+  } elseif {[odb::dbIntProperty_find $inst spare_x] ne "NULL"} {
+    set kind spare
   }
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }

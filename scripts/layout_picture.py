@@ -57,6 +57,9 @@ for row in rows:
     elif row[0] == "pin":
         x0, y0, x1, y1 = pixels(row)
         image[max(0, y0 - 1):y1 + 2, max(0, x0 - 1):x1 + 2] = (220, 0, 0)
+    elif row[0] == "spare":
+        x0, y0, x1, y1 = pixels(row)
+        image[y0:y1 + 1, x0:x1 + 1] = (200, 0, 200)
 
 # north up
 image = image[::-1]

@@ -11,6 +11,23 @@ synth = "build/ihp/results/ihp-sg13g2/fwdmod/base/1_2_yosys.v"
 odb = "build/ihp/results/ihp-sg13g2/fwdmod/$variant/6_final.odb"
 gds = "build/ihp/results/ihp-sg13g2/fwdmod/$variant/6_final.gds"
 
+# hand-off views, committed under views/ from the release run's database (make handoff-update)
+[[rebuilt]]
+committed = "views/fwdmod.lef"
+built = "build/views/fwdmod.lef"
+
+[[rebuilt]]
+committed = "views/fwdmod.*.lib"
+built = "build/views/fwdmod.*.lib"
+
+[[rebuilt]]
+committed = "views/fwdmod.pins.csv"
+built = "build/views/fwdmod.pins.csv"
+
+[[rebuilt]]
+committed = "views/fwdmod.spares.csv"
+built = "build/views/fwdmod.spares.csv"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
