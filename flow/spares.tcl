@@ -22,25 +22,21 @@ set column_pitch [expr {[$core dx] / double($columns)}]
 set row_pitch [expr {[$core dy] / double($grid_rows)}]
 
 # keep-outs
-# the macro column with its channels, grown by the halo and 20 um, and a band 200 um long and 40 um taller than
-# each channel mouth in the west strip, where the channel's buses leave for the logic
+# each macro grown by its halo and 20 um, and each channel between a macro pair with its mouth and a band 200 um
+# long in the west strip in front of it, 20 um taller than the mouth, where the channel's buses leave for the logic
 set margin [expr {20 * $dbu}]
+set halo [expr {10 * $dbu}]
 set keepouts {}
-set column_west [$core xMax]
-set column_top [$core yMin]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set column_west [expr {min($column_west, [$box xMin])}]
-  set column_top [expr {max($column_top, [$box yMax])}]
+  lappend keepouts [list [expr {[$box xMin] - $halo - $margin}] [expr {[$box yMin] - $halo - $margin}] \
+    [expr {[$box xMax] + $halo + $margin}] [expr {[$box yMax] + $halo + $margin}]]
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set column_west [expr {min($column_west, [$box xMin])}]
-  lappend keepouts [list [expr {[$box xMin] - 200 * $dbu}] [expr {[$box yMin] - $margin}] [$box xMax] [expr {[$box yMax] + $margin}]]
+  lappend keepouts [list [expr {[$box xMin] - 200 * $dbu}] [expr {[$box yMin] - $margin}] [$core xMax] [expr {[$box yMax] + $margin}]]
 }
-set halo [expr {10 * $dbu}]
-lappend keepouts [list [expr {$column_west - $halo - $margin}] [$core yMin] [$core xMax] [expr {$column_top + $halo + $margin}]]
 
 proc spare_free {box keepouts taken} {
   lassign $box x0 y0 x1 y1
