@@ -56,7 +56,7 @@ SIGNOFF_OUT = build/signoff/fwdmod
 OWN_CHECKS = scan-shift reset-state clock-tree utilization current-density sky130-counts sky130-compare
 
 signoff: eco sky130
-	-$(MAKE) --no-print-directory handoff-files
+	-$(MAKE) --no-print-directory -j4 handoff-files
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/fwdmod.log
 	failed=""; \

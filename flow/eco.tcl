@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-# four rounds in sessions of their own, since the modes' constraints differ: shift hold, function mode, slew
-# and capacitance on the routed wires, and shift hold once more on the final wires
+# five rounds in sessions of their own, since the modes' constraints differ: shift hold, function mode, slew
+# and capacitance on the routed wires, then function and shift hold once more on the final wires
 # each round extracts in one session (ECO_STEP extract) and repairs and routes in the next (ECO_STEP repair):
 # extract_parasitics rewrites every wire that it reads, so that a path can turn into a point with an extension,
 # and the router, when it reads such a wire in a new session, takes the turn for a diagonal and stops (DRT-1010;
@@ -23,8 +23,13 @@ switch $mode {
     source $::env(FLOW_SDC_FILE)
     set result 5_4_eco_electrical.odb
   }
+  func_final {
+    load_design 5_4_eco_electrical.odb 5_route.sdc
+    source $::env(FLOW_SDC_FILE)
+    set result 5_4_eco_func_final.odb
+  }
   shift_final {
-    load_design 5_4_eco_electrical.odb shift.sdc
+    load_design 5_4_eco_func_final.odb shift.sdc
     set result 5_route.odb
   }
   default { utl::error FLW 340 "unknown ECO_MODE $mode" }
@@ -373,6 +378,12 @@ switch $mode {
   electrical {
     electrical_repair
     fanout_repair
+  }
+  func_final {
+    # function-mode hold on the routed wires of the rounds before, since the router moves kept clock nets
+    # beside the changed ones (pass_10: after the function round's route, two macro data pins of
+    # u_history/u_bank2 missed hold by up to 0.053 ns at fast)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
 }
 legalize $masters_before

@@ -151,8 +151,10 @@ foreach cluster $clusters {
   if {[llength $loads] > $tie_loads * [llength $ties]} {
     utl::error FLW 360 "$name: [llength $loads] spare inputs for [llength $ties] tie cells"
   }
+  # a tie net must not carry its tie cell's name, or a parasitics reader takes the net's nodes (name:index) for
+  # pins of the cell
   foreach tie $ties {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block [string map {_tie _low} [$tie getName]]]
     [$tie findITerm L_LO] connect $net
     foreach load [lrange $loads 0 [expr {$tie_loads - 1}]] {
       lassign $load inst pin
