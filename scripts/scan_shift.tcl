@@ -46,18 +46,28 @@ dict for {name kind} $kinds {
 }
 
 # registers
+# a spare flop, whose clock and reset sit on tie cells, can never load and is counted apart
+proc tied_low {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [[[$iterm getInst] getMaster] getName] : [continue]}}]
+  expr {$drivers eq "sg13g2_tielo"}
+}
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock]} continue
   if {[dict get $kinds [[$inst getMaster] getName]] eq "scan"} {
     dict set scan_flops [$inst getName] 1
+  } elseif {[regexp {^spare_\d+_\d+_flop\d+$} [$inst getName]] && [tied_low $inst CLK] && [tied_low $inst RESET_B]} {
+    incr spare_flops
   } else {
     lappend plain_flops [$inst getName]
   }
 }
-utl::report "[dict size $scan_flops] scan flops, [llength $plain_flops] flops without scan"
+utl::report "[dict size $scan_flops] scan flops, [llength $plain_flops] flops without scan, $spare_flops spare flops with clock and reset tied low"
 if {[dict size $scan_flops] == 0} {
   fail "no scan flops in $::env(NETLIST)"
 }
