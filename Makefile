@@ -13,7 +13,7 @@ include tests/formal/formal.mk
 SIGNOFF_CONFIG = signoff/fwdmod.toml
 PYTHON ?= python3
 
-.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 signoff clean
+.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 signoff spare-dry-run clean
 
 # the test command of the project
 test: model-test cases lanes-check bench
@@ -45,6 +45,10 @@ ci-flow: place check-placed check-floorplan early
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# rehearsal of a metal-only change on the spares of the final database, in a scratch copy that ships nothing
+spare-dry-run:
+	SPARE_ECO_SCRATCH=build/spare_eco SPARE_ECO_DECKS=1 scripts/spare_eco/dry_run.sh $(FINAL_RESULTS)/6_final.odb
 
 # sky130 reference netlist
 sky130:

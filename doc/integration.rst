@@ -290,10 +290,27 @@ its own session before it writes the LEF.
 VDD and VSS are the TopMetal1 straps, 15 of each, 6 um wide and running from y = 11.12 um to the
 top of the core.
 
-Every layer that the block uses, Metal1 to TopMetal1, is one obstruction over the whole of its
-extent, with the pins inside it, so the chip can route over the block on TopMetal2 only.
-The chip's TopVia2 cuts therefore land on supply pins that lie inside the TopMetal1 obstruction.
-Whether the chip's grid and router accept that has not been tried.
+Metal1 to Metal5 are each one obstruction over the whole of the block, with the signal pins
+inside it.
+On TopMetal1 the obstruction leaves every supply strap clear by the layer's minimum spacing
+(1.64 um, read from the technology), as 91 rectangles between and beside the 30 straps, so the chip
+can drop TopVia2 onto the pins while it routes nothing else on TopMetal1 over the block.
+The abstract script stops if a TopMetal1 shape of the database is anything but a supply pin, or if
+the LEF that OpenROAD writes does not have the one whole-block TopMetal1 obstruction that it
+replaces.
+
+``make views`` then places the abstract in a small top (``scripts/views/abstract_top.tcl``): a die
+50 um larger than the block on every side, a TopMetal2 grid of 10 um straps at 100 um for each net
+laid by pdngen across the block, and a grid for the block that holds only the connection from
+TopMetal1 to TopMetal2.
+The check fails if pdngen reports an error, if a supply pin shape gets no cut, if a cut lands on a pin
+of the other net or on no pin, if a via's TopMetal1 enclosure overlaps the obstruction, or if
+``check_power_grid`` finds a net in pieces.
+On the abstract of release 1.2 every pin shape took 315 cuts (21 vias of 15 cuts), 9,450 in all,
+and both nets were in one piece.
+On the abstract of release 1.1, whose TopMetal1 obstruction covered the whole block, pdngen laid the
+same 630 vias without a warning, every one of them inside the obstruction, and the check fails there.
+A chip router and a DRC run of the top were not tried.
 
 Timing models
 ~~~~~~~~~~~~~

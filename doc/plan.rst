@@ -526,6 +526,73 @@ drives scan_out in functional mode too.
 Each scan input has a port buffer, and each scan output is driven through an AND gate with
 ``scan_en``, so that it stays low in functional mode, as the RTL ties it.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells in its base layers, so that a late logic change can be made in the
+metal and via layers alone.
+They are placed after global placement, once the scan chains are stitched (``flow/spares.tcl``), in
+clusters of 17 cells:
+
+================ ===== ===========================================================
+Cell             Count Typical use
+================ ===== ===========================================================
+sg13g2_inv_2     2     an inverted term, a small repeater
+sg13g2_nand2_1   2     two-input terms
+sg13g2_nor2_1    2     two-input terms
+sg13g2_a21oi_1   1     the set and hold term of a sticky bit
+sg13g2_o21ai_1   1     a clear term, an enable
+sg13g2_xor2_1    1     a compare or parity term
+sg13g2_mux2_1    1     a bit of a read multiplexer, a select
+sg13g2_buf_2     1     a repeater for a longer connection
+sg13g2_dfrbpq_1  2     the design's flop with asynchronous reset
+sg13g2_tielo     4     ties of the cluster's inputs
+================ ===== ===========================================================
+
+A sticky status bit with its set and write-one-to-clear terms and one more bit of a read multiplexer
+takes a flop, a multiplexer, an AOI or OAI gate and one or two NAND or NOR gates, so one cluster
+holds it, and a one-flop fix takes a flop and a gate or two.
+
+The clusters lie on a staggered grid of 5 columns and 14 rows over the core.
+The column pitch (297 um) is twice the row pitch (149 um) and every other row is offset by half a
+column pitch, so that any point of the standard-cell area lies within one row pitch of a cluster
+centre, counted as x plus y, as a route runs.
+The clusters keep out of each macro grown by its halo and 20 um, and out of each channel between a
+macro pair together with its mouth and a band in front of it 200 um long and 40 um taller than the
+mouth, where the channel's buses run to the logic.
+A grid point in a keep-out moves to the nearest free place within 100 um, on a 10 um lattice, or is
+dropped.
+48 of the 70 points hold a cluster, 816 cells in all, about 1.3% of the placed cells.
+Because the channels hold none, the wrappers and the spreader's state update inside them lie
+farther from a cluster than the grid pitch gives (see the spare map's reach in the run records).
+
+Every gate input and every flop pin D, CLK and RESET_B sits on a tie net of its cluster, seven loads
+a tie, and every output is left open.
+The flops hold 0, since their clock and reset are tied low, so neither the tree builder nor scan takes
+them and a four-state run sees no unknown there.
+Gates, ties and tie nets are dont_touch, and the flops are not, because the tree builder stops on a
+dont_touch flop.
+Every spare is FIRM, so no legalization moves it, and every stage after placement counts the spares by
+master and stops if one has moved, changed its master, lost its dont_touch or gone
+(``flow/spare_check.tcl``).
+The spare map (``fwdmod.spares.csv`` among the hand-off views) gives each cluster's box and each cell
+with its master, place and pin connections.
+
+A metal-only change starts from the released database and the spare map.
+The chosen spares' inputs are taken off their tie nets, whose dont_touch is cleared first, and are
+connected to the design's nets; no cell is added, removed, moved or resized.
+Only the changed nets are routed, the tie nets that lost a load among them, while every other wire is
+held, and the result is compared with the release by sign-off's frozen check, keeping the base
+layers, pins, pin order and outline.
+The run records give the dry run of such a change on release 1.2.
+
+Open items
+~~~~~~~~~~
+
+The worst setup path at slow starts at ``u_spreader/seed_user[2]`` and runs into ``u_cfg_regs``
+through a chain of eight sg13g2_buf_1 and sg13g2_buf_2 fanout buffers that the repairs built at
+placement; it has setup slack in hand, and rebuilding it as a balanced tree was not tried.
+
 RTL freeze
 ----------
 

@@ -51,6 +51,21 @@ sky130-compare        a trace with one out_q bit flipped              first core
 sky130-compare        a sky130 netlist with one nand2 made a nor2     the bench fails; first core difference at cycle
                       (lane 0 coefficient bit)                        13,224 (out_i fff6 against 0000)
 sky130-compare        a truncated log, a log without the trace        no BENCH PASS and the first missing line; FAIL
+check_placed          a spare flop clocked from a data net            unconstrained or unclocked: spare_2_6_flop0/CLK;
+                      (pass_10's placement)                           86 unclocked register pins, 85 of them spare flops
+check_floorplan       the same, with one spare PLACED, one moved      1 flops are not scan flops; spare spare_0_0_inv0 is
+                      into a channel mouth and one removed            PLACED; spare_1_4_nand0 lies within 10 um of a
+                                                                      macro or channel mouth; 730 spares placed against
+                                                                      a record of 731
+spare_check (flow)    the same database                               FLW-0362: 3 spare faults, first: spare_0_0_inv0 is
+                                                                      PLACED
+spares (views)        the same database; pass_9's database            730 spares in the database, 731 placed; holds no
+                                                                      spare record
+scan-shift            a netlist with one spare flop clocked from a    1 flops without scan, first spare_2_6_flop0
+                      data net
+abstract_top          the abstract of 1.1 (whole TopMetal1            630 faults (a via over the obstruction); no
+                      obstruction), one pin narrowed to 1 um, PIN     TopVia2 cut on the pin; no pin VSS, VSS has no
+                      VSS removed, a VDD strap repeated in VSS        grid; 630 cuts on a pin of the other net
 ===================== =============================================== ==================================================
 
 The channel-mouth blockages are printed by check_floorplan but not held to a value.

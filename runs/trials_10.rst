@@ -1,0 +1,70 @@
+Trials before pass_10: the latest register of clk_core
+=====================================================
+
+Release 1.1 (pass_9) met the 2.7 ns insertion target of clk_core by 6 ps.
+Its latest register is traced here on pass_9's and pass_8's sign-off layouts, and the fix is tried on
+the clock tree stage, whose insertion delay is read by ``make clock-tree`` with parasitics estimated
+from placement (``ODB=.../4_cts.odb``).
+
+Trace
+-----
+
+The clock path to the latest register was read with ``report_checks -format full_clock_expanded`` at
+slow on sign-off's layout and parasitics of each run.
+In both runs the latest register is ``u_cfg_regs/core_rdata[39]``, one of the 66 reply registers of
+cfg_regs, which sit behind the clock gate ``u_cfg_regs/u_reply_gate``:
+
+====================================== ======== ======== ==============================================
+Pin (rising clock at slow)             pass_8   pass_9   Note
+====================================== ======== ======== ==============================================
+clkbuf_leaf_5_clk_core/X               10.136   10.146   after the trunk and six delay buffers of the
+                                                         tree builder; net 0.206 and 0.225 pF
+delaybuf_0_clk_core/X                  10.282   10.312
+clkbuf_split_93/X                      10.390   10.421   sg13g2_buf_8 added by flow/cts.tcl in front of
+                                                         the gate, which lay over 250 um from the
+                                                         other load
+u_reply_gate/u_cell/GCLK               10.582   10.615   sg13g2_slgcp_1, 0.19 ns
+clkbuf_0_u_cfg_regs/reply_clk/X        10.727   10.760   root of the gated tree, 16 loads as built
+clkbuf_split_46/X                      10.901   10.932   sg13g2_buf_8 added by flow/cts.tcl for the 16
+                                                         loads, driving 8 leaf buffers (0.17 pF)
+core_rdata[39] CLK                     11.071   11.118   2.643 and 2.694 ns from the port's edge
+====================================== ======== ======== ==============================================
+
+Times are in ns from the capture edge at 8.68 ns.
+The path and its cells are the same in both runs.
+The 0.047 ns between them is wire: the nets of delaybuf_13, clkbuf_leaf_5 and clkbuf_split_46 carry
+0.011, 0.019 and 0.005 pF more in pass_9 (+0.013 ns of wire delay into delaybuf_0 alone), after the
+placement that the repairs and the new scan order left around the tree.
+
+The cause lies in the two sg13g2_buf_8 stages, 0.10 and 0.17 ns, that the leaf split of
+``flow/cts.tcl`` put on this branch after the tree builder had balanced it.
+The same split put a buffer in front of the seed gates of cfg_regs, whose registers came next
+(2.677 ns in pass_9).
+
+Trials
+------
+
+Each trial rebuilt pass_9's placement and tree with the changed hook (the spare cells of the flow of
+f3a9e1c in both) and read the tree stage's database.
+
+============================================= ======== ======== ======== =========================
+Tree stage, slow, placement parasitics        latest   mean     skew     latest register
+============================================= ======== ======== ======== =========================
+pass_9 (4_cts.odb)                            2.703    2.338    0.680    core_rdata[62], reply
+trial_10a: root of a tree with over 8 loads   2.705    2.339    0.682    core_rdata[39], reply
+copied, one copy a group
+trial_10b: clock gates left on their trunk    2.599    2.314    0.566    core_rdata[55], reply
+pass_10 (flow of 78f2509, 48 spare clusters)  2.635    2.314    0.589    g_seed[4].seed_q[28]
+============================================= ======== ======== ======== =========================
+
+trial_10a took the buf_8 level off the reply tree, but the clock gate then drove two sg13g2_buf_16
+and their wire: its delay rose from 0.193 to 0.304 ns and its output slew from 0.135 to 0.297 ns, and
+the copy took 0.237 ns in place of 0.143, so nothing was gained, and it was dropped.
+trial_10b keeps the split for nets with more than eight loads and for registers on a trunk, but
+leaves clock gates on the trunk, since a gate's pin loads the wire little.
+That takes split_93 off the reply branch and the buffers in front of the seed gates, 7 buffers in
+all, and moves the latest register 0.106 ns earlier at the tree stage.
+It is the flow from f3a9e1c on.
+The latest registers of pass_10's tree lie behind the seed gates of cfg_regs, on branches that the
+tree builder balanced and no hook changed.
+The routed figures are in pass_10.rst.
