@@ -55,7 +55,7 @@ The sky130 macros come with a typical corner only, so their figures are estimate
 sky130 build is synthesized but never timed.
 On IHP the 512x32 leaves about 2 ns of the 8.68 ns cycle for wire, setup and uncertainty, which
 is why the macro clocks are taken from an earlier tap of the tree (0.348 ns ahead of the registers
-on average at slow, run pass_9).
+on average at slow, run pass_11).
 
 The pins differ as follows.
 None of them reaches a port of the block, so the chip has no access to the macros' BIST.
@@ -129,7 +129,7 @@ TopMetal1                    north-south 6 um             100 um a net, VDD   th
 TopMetal2                                                                     left to the chip
 ============================ =========== ================ =================== ====================================
 
-The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_9).
+The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_11).
 The chip joins its TopMetal2 grid to them with TopVia2, along their length, and routes nothing of
 its own on TopMetal1 or below over the block.
 
@@ -144,11 +144,11 @@ sustained workload (``test=workload``).
 ====================================== ================ ======================================== =============
 Figure                                 Limit            Measured                                 Run
 ====================================== ================ ======================================== =============
-static drop on VDD                     3%               0.27% (3.28 mV)                          pass_9
-static drop on VSS                     3%               0.27% (3.26 mV)                          pass_9
-power on the sustained workload                         68.8 mW, of which 23.7 mW in the clock   pass_9
-                                                        network (about 57 mA from VDD)
-grid current density                   the kit's DC     0.535 of the limit at most               pass_9
+static drop on VDD                     3%               0.32% (3.81 mV)                          pass_11
+static drop on VSS                     3%               0.26% (3.09 mV)                          pass_11
+power on the sustained workload                         69.2 mW, of which 24.0 mW in the clock   pass_11
+                                                        network (about 58 mA from VDD)
+grid current density                   the kit's DC     0.374 of the limit at most               pass_11
                                        limits
 ====================================== ================ ======================================== =============
 
@@ -164,8 +164,9 @@ clk_ring runs at 40 MHz and is asynchronous to clk_core.
 Periods and uncertainties are given in the design plan (Clocks, resets and modes).
 
 The clk_core insertion delay must be 2.7 ns at most, to balance with the framer.
-Run pass_9 measured 2.694 ns at slow to the latest register (mean 2.236 ns) and 1.232 ns at fast
-(``make clock-tree``), within the limit by 0.006 ns.
+Run pass_11 measured 2.722 ns at slow to the latest register (mean 2.230 ns) and 1.234 ns at fast
+(``make clock-tree``), 0.022 ns over the limit, which is an open item of the design plan; release
+1.1 (pass_9) measured 2.694 ns.
 
 Modes
 ~~~~~
@@ -187,7 +188,7 @@ are bypassed, so both reset pins reach the flops directly and must be held high 
 shift.
 Chain *n* runs from scan_in[*n*] to scan_out[*n*].
 Chains 0 to 6 hold 905 to 907 clk_core flops each, and chain 7 the ring domain's 184 flops
-(run pass_9, ``make scan-shift``).
+(run pass_11, ``make scan-shift``).
 Only shift is timed.
 Capture, with test_mode high and scan_en low, is not constrained.
 
@@ -227,7 +228,7 @@ Port budgets
 The budgets are the delays outside the block, from the specification (statement of work,
 Targets, and interface, Ports).
 Each counts from the mean arrival of its clock at the block's registers, which was 2.13 ns for
-clk_core and 1.04 ns for clk_ring at slow in run pass_9.
+clk_core and 1.06 ns for clk_ring at slow in run pass_11.
 Every input is sampled by a register at its pin and every output comes from a register, with no
 path from an input port to an output port.
 Inputs are driven by sg13g2_buf_2 (the clocks by sg13g2_buf_8), and every output carries 20 fF.
@@ -258,7 +259,12 @@ constraints.
 stage, ``build/ihp/results/ihp-sg13g2/fwdmod/eco/6_final.odb`` (``VIEWS_ODB``), and takes the GDS
 and the flow's SDC from beside it.
 With that default the flow runs first, and with any other database it does not.
-Every figure in this section comes from run pass_9, the release run of 1.1, which is signed off.
+The files that the chip top reads (the abstract, the four timing models and the pin table) and the
+spare map are committed under ``views/``, as ``make handoff-update`` copied them from the run named
+below; ``make signoff`` builds them again and sign-off's rebuilt check compares the two.
+The committed views and every figure in this section come from run pass_11, ``make signoff`` in a
+clean clone of commit eec9dab, the candidate of release 1.2, which is not signed off (README,
+Releases); release 1.1 is commit 0f8caff, run pass_9.
 
 ===================================== ==================================================================
 File                                  Contents
@@ -275,6 +281,9 @@ constraints/                          the committed mode constraints (func.sdc, 
                                       environment.sdc)
 fwdmod.flow.sdc                       the constraints that the flow wrote with the database
 fwdmod.pins.csv                       the pin table (Pins)
+fwdmod.spares.csv                     the spare map, one line for each spare cell with its cluster's box,
+                                      master, place and pin connections (design plan, Spare cells)
+abstract_top/                         the small top of the abstract check, with its cuts per pin
 figures.rst                           the figures below, printed by ``scripts/views/figures.py``
 ===================================== ==================================================================
 
@@ -389,73 +398,117 @@ A chip without that tool can use the written constraints of each model, in which
 pins are already resolved.
 They carry no driving cell on the clock ports and belong to one corner each.
 
-Figures of pass_9
-~~~~~~~~~~~~~~~~~
+Figures of pass_11
+~~~~~~~~~~~~~~~~~~
 
-The views of run pass_9 (the release run of 1.1), as ``scripts/views/figures.py`` printed them, in
-ns.
-Port slack in the block's own timing, with the budgets of the SDC, extracted parasitics and 5% OCV
-derates, worst of each group:
+The views of run pass_11 as ``scripts/views/figures.py`` printed them (times in ns, capacitance in
+fF).
+The framer balances its clock against the insertion delays of the model; sign-off's latest register
+arrival with the 5% late derate is given in the README.
+
+Worst port slack against the SDC budgets, extracted parasitics and OCV derates (ns)
 
 ===== ======= ========= ========== ========== ========= =========
-Mode  Ports   Direction Setup slow Setup fast Hold slow Hold fast
+mode  ports   direction setup slow setup fast hold slow hold fast
 ===== ======= ========= ========== ========== ========= =========
-func  epoch_* input     2.421      3.196      0.639     0.219
-func  out_*   output    3.653      4.475      0.485     0.148
-func  ring_*  input     12.023     12.803     0.466     0.105
-func  ring_*  output    11.515     12.625     0.824     0.293
-func  rst_*   input     5.591      7.374
-func  scan_*  input     3.275      5.156      0.712     0.210
-func  sym_*   input     2.894      3.838      0.375     0.126
-func  sym_*   output    3.004      3.965      1.214     0.414
-shift every   input     22.773     27.268     0.369     0.123
-shift every   output    28.210     29.149     0.491     0.151
+func  epoch_* input     2.440      3.208      0.628     0.210
+func  out_*   output    3.643      4.466      0.535     0.164
+func  ring_*  input     12.048     12.814     0.397     0.090
+func  ring_*  output    11.602     12.647     0.775     0.290
+func  rst_*   input     5.605      7.381      none      none
+func  scan_*  input     3.498      5.234      0.200     0.041
+func  sym_*   input     3.176      4.006      0.273     0.084
+func  sym_*   output    2.932      3.935      1.277     0.439
+shift epoch_* input     28.469     29.232     0.620     0.206
+shift out_*   output    28.454     29.282     0.543     0.168
+shift ring_*  input     28.145     29.120     0.614     0.198
+shift ring_*  output    28.407     29.290     0.480     0.150
+shift rst_*   input     22.767     27.270     0.696     0.218
+shift scan_*  input     28.318     29.177     0.191     0.037
+shift scan_*  output    28.224     29.139     0.676     0.225
+shift sym_*   input     28.405     29.230     0.264     0.080
+shift sym_*   output    28.143     29.151     1.285     0.443
 ===== ======= ========= ========== ========== ========= =========
 
-Requirements at the block pins in the models, the worst pin and edge of each group (a negative
-setup lets the data arrive after the clock edge at the pin):
+Input setup and hold at the block pins (ns, worst pin and edge of the group)
 
 ===== ======= ======== ========== ========== ========= =========
-Mode  Ports   Clock    Setup slow Setup fast Hold slow Hold fast
+mode  group   clock    setup slow setup fast hold slow hold fast
 ===== ======= ======== ========== ========== ========= =========
-func  sym_*   clk_core -0.628     -0.340     1.373     0.642
-func  epoch_* clk_core -0.938     -0.488     1.097     0.546
-func  ring_*  clk_ring 0.196      -0.039     0.253     0.217
-func  scan_*  clk_core -0.613     -0.373     1.016     0.550
-func  scan_*  clk_ring 0.227      -0.029     -0.043    0.098
-shift ring_*  clk_core -0.687     -0.411     1.137     0.589
-shift rst_*   clk_core 4.466      1.369      1.101     0.553
+func  epoch_* clk_core -0.947     -0.495     1.103     0.552
+func  ring_*  clk_ring 0.161      -0.059     0.336     0.241
+func  rst_*   clk_core -0.947     -0.504     none      none
+func  rst_*   clk_ring 0.040      -0.103     none      none
+func  scan_*  clk_core -0.801     -0.468     1.547     0.725
+func  scan_*  clk_ring 0.001      -0.111     0.165     0.168
+func  sym_*   clk_core -0.892     -0.496     1.472     0.680
+shift epoch_* clk_core -0.947     -0.495     1.103     0.552
+shift ring_*  clk_core -0.617     -0.379     1.113     0.561
+shift rst_*   clk_core 4.479      1.370      1.023     0.539
+shift scan_*  clk_core -0.776     -0.432     1.547     0.725
+shift sym_*   clk_core -0.892     -0.496     1.472     0.680
 ===== ======= ======== ========== ========== ========= =========
 
-Clock to output at 20 fF with propagated clocks:
+Clock to output with the SDC's port load, propagated clocks (ns, slowest at slow, fastest at fast)
 
-===== ====== ======== =================== ===================
-Mode  Ports  Clock    Slowest pin at slow Fastest pin at fast
-===== ====== ======== =================== ===================
-func  sym_*  clk_core 3.454               1.400
-func  out_*  clk_core 3.213               1.119
-func  ring_* clk_ring 2.555               0.787
-shift scan_* clk_core 3.460               1.189
-===== ====== ======== =================== ===================
+===== ====== ======== ========= =================== ===================
+mode  group  clock    load (fF) slowest pin at slow fastest pin at fast
+===== ====== ======== ========= =================== ===================
+func  out_*  clk_core 20        3.214               1.133
+func  ring_* clk_ring 20        2.481               0.792
+func  sym_*  clk_core 20        3.514               1.423
+shift out_*  clk_core 20        3.214               1.133
+shift ring_* clk_core 20        3.258               1.112
+shift scan_* clk_core 20        3.437               1.194
+shift sym_*  clk_core 20        3.514               1.423
+===== ====== ======== ========= =================== ===================
 
-In the func model, clk_core reaches its sinks after 1.579 to 2.449 ns at slow and 0.703 to
-1.139 ns at fast, without derates, and clk_ring after 0.863 to 1.072 ns at slow and 0.410 to
-0.509 ns at fast.
-The earliest clk_core sinks are the macro clock pins on their early tap.
-The framer balances its clock against these figures; sign-off's latest register arrival with the
-5% late derate is given in the README.
+Clock insertion delay in the func model, rising edge, without OCV derates (ns)
 
-The pin capacitance includes the block's own wire.
-clk_core carries 120 fF at slow, clk_ring 213 fF, epoch_strobe 162 fF and test_mode 94 fF.
-The sym_* inputs carry at most 43 fF and the ring inputs 99 fF to 174 fF.
-The out_* nets carry 38 fF to 160 fF of wire inside the block.
+======== =========== =========== =========== ===========
+clock    min at slow max at slow min at fast max at fast
+======== =========== =========== =========== ===========
+clk_core 1.513       2.472       0.676       1.141
+clk_ring 0.875       1.082       0.418       0.514
+======== =========== =========== =========== ===========
+
+Pin capacitance with the block's own wire, func model (fF)
+
+========= ========= ===== ================= =================
+pins      direction count at slow           at fast
+========= ========= ===== ================= =================
+clk_core  input     1     123.100           108.500
+clk_ring  input     1     218.400           172.700
+epoch_*   input     1     154.700           122.500
+out_*     output    33    36.600 to 153.800 28.700 to 120.800
+ring_*    input     10    94.300 to 164.700 74.900 to 130.400
+ring_*    output    10    9.900 to 135.800  7.800 to 106.700
+rst_*     input     2     3.300 to 4.100    3.400 to 4.000
+scan_*    input     9     3.300 to 46.800   3.000 to 37.800
+scan_*    output    8     1.300 to 2.800    1.000 to 2.200
+sym_*     input     38    3.100 to 46.200   3.300 to 37.300
+sym_*     output    1     2.700             2.100
+test_mode input     1     85.900            70.400
+========= ========= ===== ================= =================
+
+Pins without a timing arc in a model
+
+===== ====== =================================
+mode  corner pins
+===== ====== =================================
+func  fast   scan_en, scan_out[0:7], test_mode
+func  slow   scan_en, scan_out[0:7], test_mode
+shift fast   clk_ring, scan_en, test_mode
+shift slow   clk_ring, scan_en, test_mode
+===== ====== =================================
 
 Pins
 ----
 
 Every signal pin lies on the die edge, about 10 um apart on the routing tracks, and the east edge
 has none.
-The positions are the centres of the pin shapes from the die origin, in um, in run pass_9.
+The positions are the centres of the pin shapes from the die origin, in um, in run pass_11 (the
+pin table is the same as pass_9's).
 
 ====== ============================================== ======= ===========================
 Edge   Pins, in order                                 Layer   Position
@@ -488,5 +541,5 @@ final database with ``scripts/views/pins.tcl`` and fails on any of the following
 - a north or south edge with a pin missing or a pin of another group, or a pin on the east edge,
 - a line of the abstract's macro that the script does not read.
 
-On pass_9 it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
+On pass_11 it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
 and VSS.

@@ -589,9 +589,21 @@ The run records give the dry run of such a change on release 1.2.
 Open items
 ~~~~~~~~~~
 
-The worst setup path at slow starts at ``u_spreader/seed_user[2]`` and runs into ``u_cfg_regs``
-through a chain of eight sg13g2_buf_1 and sg13g2_buf_2 fanout buffers that the repairs built at
-placement; it has setup slack in hand, and rebuilding it as a balanced tree was not tried.
+The clk_core insertion delay misses its 2.7 ns target by 0.022 ns at slow (2.722 ns in run
+pass_11, against 2.643 ns in pass_8 and 2.694 ns in pass_9).
+The latest registers sit below a buffer level that the leaf split adds after the tree builder has
+balanced the branch: in pass_9 in front of the reply gate of cfg_regs and at the root of its tree,
+and in pass_11, with the clock gates left on their trunks, at the leaves of the seed gates' trees.
+Copying a leaf buffer that is fed from another tree buffer, in place of a buffer below it, read
+2.593 ns at the tree stage (trial_10c) and has not been routed.
+
+The paths from ``u_spreader/seed_user[0]`` and ``seed_user[2]`` into ``u_cfg_regs`` and the spreader
+run through chains of sg13g2_buf_1 and sg13g2_buf_2 fanout buffers that the repairs built at
+placement (ten on the worst of them in pass_11, +0.370 ns at slow, the worst path after one
+clock-gate enable at +0.307 ns); rebuilding them as balanced trees was not tried.
+
+The spare clusters keep out of the macro channels, so about 3,800 cells of the wrappers and the
+spreader's state update lie farther than 150 um from a cluster (up to 858 um in pass_11).
 
 RTL freeze
 ----------

@@ -39,6 +39,11 @@ trial_9c  53e6695      global route -3.092     -4.193     -0.324   0     not rou
 trial_9d  53e6695      global route -0.041     -0.127     -0.245   0     not routed   --        --      --
 trial_9e  53e6695      ECO          +0.407     0          +0.024   0     0            --        --      --
 pass_9    53e6695      sign-off     +0.419     0          +0.028   0     0            0.997     62,189  56.5%
+trial_10a 53e6695      clock tree   +0.012     0          +0.050   --    not routed   --        --      --
+trial_10b 53e6695      clock tree   +0.024     0          +0.049   --    not routed   --        --      --
+pass_10   53e6695      sign-off     +0.312     0          -0.053   0     0            1.009     63,031  56.9%
+pass_11   53e6695      sign-off     +0.307     0          +0.033   0     0            1.009     63,042  56.9%
+trial_10c 53e6695      clock tree   +0.030     0          +0.050   --    not routed   --        --      --
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -67,6 +72,14 @@ the flow of 3b3a168 to f33c38a on its routed database, with figures from the ECO
 pass_9 is make signoff in a clean clone of f33c38a, stopped after its ECO stage and started again
 at 0f8caff in the same clone, which changes no input of the flow (pass_9.rst); it is signed off and
 is release 1.1.
+trial_10a to trial_10c rebuild the placement and tree with a changed clock-tree hook (trials_10.rst,
+figures of the tree stage): trial_10a copies the root of a gated tree with over eight loads,
+trial_10b (the flow of f3a9e1c) leaves clock gates on their trunks, and trial_10c (eec9dab with one
+uncommitted change) copies leaf buffers fed from tree buffers.
+pass_10 is make eco and make signoff in a clean clone of 78f2509, the first flow with spare cells
+(pass_10.rst).
+pass_11 is make signoff in a clean clone of eec9dab (pass_11.rst), stopped by hand in its last own
+check, which then ran again alone.
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -80,5 +93,8 @@ place_4 before the clock tree), fences.rst (place_5 to place_8), pass_1.rst (the
 pass_2.rst (the second, on the frozen outline), eco_2.rst (the repair of pass_2's routed database),
 rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4_paths.rst, pass_5.rst
 (the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c), pass_6.rst, pass_8.rst with pass_8_paths.rst, trials_9.rst
-(trial_9a to trial_9e), pass_9.rst (release 1.1) with pass_9_paths.rst;
+(trial_9a to trial_9e), pass_9.rst (release 1.1) with pass_9_paths.rst, trials_10.rst (trial_10a to
+trial_10c and the insertion-delay trace), pass_10.rst, pass_11.rst with pass_11_paths.rst,
+spare_dry_run.rst (the metal-only rehearsal on pass_11) and abstract_top.rst (the abstract in a
+small top);
 the own checks' failing inputs are in checks.rst.

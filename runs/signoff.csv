@@ -1,15 +1,15 @@
 name,figure,value
 fwdmod,bench_cycles_per_sample,6
-fwdmod,cell_area_um2,996744
+fwdmod,cell_area_um2,1.0089e+06
 fwdmod,core_area_um2,3.09818e+06
 fwdmod,die_area_um2,3.17436e+06
 fwdmod,excepted_endpoints,404
 fwdmod,exceptions,12
-fwdmod,hold_slack_ns,0.027546
+fwdmod,hold_slack_ns,0.033158
 fwdmod,max_delays_ns,33.68
 fwdmod,period_ns,8.68
-fwdmod,power_mw,68.8449
-fwdmod,setup_slack_ns,0.418527
+fwdmod,power_mw,69.1547
+fwdmod,setup_slack_ns,0.30657
 fwdmod,synth_cells,55379
 fwdmod,timed_endpoints,38858
-fwdmod,wire_length_um,3.41095e+06
+fwdmod,wire_length_um,3.40996e+06

@@ -68,3 +68,39 @@ It is the flow from f3a9e1c on.
 The latest registers of pass_10's tree lie behind the seed gates of cfg_regs, on branches that the
 tree builder balanced and no hook changed.
 The routed figures are in pass_10.rst.
+
+Routed figures and the next trial
+---------------------------------
+
+On sign-off's layout and parasitics the latest register moved behind the seed gates, and the fix did
+not hold:
+
+============================ ======== ======== ======== ============================================
+Sign-off parasitics, slow    latest   mean     skew     latest register
+============================ ======== ======== ======== ============================================
+pass_8                       2.643    2.234    --       core_rdata[39], reply
+pass_9                       2.694    2.236    0.744    core_rdata[39], reply
+pass_11 (flow of eec9dab)    2.722    2.230    0.766    g_seed[3].seed_q[18]
+============================ ======== ======== ======== ============================================
+
+At fast pass_11 reads 1.234 ns (mean 0.990, skew 0.378), with the same latest register, and the
+macros lead the registers by 0.326 ns at slow.
+The path of pass_11's latest register runs from the port through eight delay buffers of the tree
+builder (delaybuf_45 to delaybuf_52, 0.09 ns each), clkbuf_1_0_0 to clkbuf_2_0__f, delaybuf_44,
+clkbuf_leaf_11, the seed gate of g_seed[3] (0.20 ns), the gated tree (clkbuf_0, clkbuf_2_3_0,
+clkbuf_3_6__f) and then ``clkbuf_split_64``, an sg13g2_buf_8 (0.115 ns) that the leaf split added
+because the leaf net carried more than eight registers.
+The ten latest registers all hang on such split nets (clknet_split_57 to clknet_split_64).
+Routing added 0.087 ns to this path against the tree stage's estimate, most of it on the nets of
+delaybuf_44 (0.077 to 0.192 pF) and of the gated tree's root (0.137 to 0.185 pF).
+So the cause is the same as in pass_9, a buffer level that the leaf split puts below a balanced
+branch, now at the leaves of the gated trees.
+
+trial_10c (flow of eec9dab with one change, not committed) copies a tree buffer with more than eight
+loads when its input comes from another tree buffer, one copy a group on that input, as trial_10a
+did, but only where no clock gate drives the input, and keeps the split elsewhere.
+At the tree stage it made 33 copies and 19 split buffers in place of 90, and read 2.593 ns at slow
+(mean 2.313, skew 0.553; pass_11's tree stage: 2.635, 2.314, 0.589), with the latest register back
+on the reply branch (core_rdata[53]), the macros 0.395 ns ahead and the tree stage's slack +0.030 ns
+(setup) and +0.050 ns (hold).
+It was not routed.

@@ -11,58 +11,70 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![routed design](runs/pass_9.png)
+![routed design](runs/pass_11.png)
 
-The picture is the database of run pass_9, the last run and release 1.1, with north up and fill cells
-left out.
+The picture is the database of run pass_11, the last run, with north up and fill cells left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, with the memories' wrappers in the channels
-between the pairs; shading is cell density, and orange outlines are the soft blockages at the
-channel mouths.
-runs/pass_9_route.png shows the routed signal wire of the same database against track capacity.
+between the pairs; shading is cell density, orange outlines are the soft blockages at the channel
+mouths, and the magenta marks are the 48 spare clusters.
+runs/pass_11_route.png shows the routed signal wire of the same database against track capacity.
 
 ## Status
 
-The design is **signed off**: run pass_9 ended in `SIGNOFF PASS fwdmod: 31 passed; not applicable:
-frozen, rebuilt, levels`, every own check passed, and `signoff run --release` on its database gave
-the same verdict.
-pass_9 is `make signoff` in a clean clone of commit f33c38a, run through the ECO stage and started
-again at 0f8caff in the same clone, which adds only records and runs/signoff.csv from pass_9's own
-database and takes the electrical row off signoff/pending; make's content hashes left every stage
-of the flow as built (runs/pass_9.rst).
-Release 1.1 is tag fwdmod-1.1 at 0f8caff, with the views of `make views` from pass_9's database
-(doc/integration.rst).
-The ECO stage now routes only the nets that it changed and keeps the others' wires, the clock
-tree's among them, bar a few that the router moves beside the changed nets (15 clock nets in
-pass_9), and works to a hold margin of 0.05 ns: the layout holds 345 hold delay cells
-against pass_8's 1,513, and no net is over a slew, capacitance or fanout limit.
-One tool fault stands in signoff/pending under a 'tool:' reason: the detailed router misreads wires
-that the extractor has rewritten (DRT-1010), so the ECO extracts in an OpenROAD process of its own.
-The clk_core insertion delay is 2.694 ns at slow against at most 2.7 ns, 6 ps in hand.
+Release 1.1 (run pass_9) is signed off.
+The next release, 1.2, carries 816 spare cells in its base layers for metal-only changes (design
+plan, Spare cells), an abstract whose TopMetal1 supply straps are pins, and committed hand-off views
+under views/, which sign-off compares with those that `make signoff` builds.
+It is **not yet signed off**.
+Run pass_11, `make signoff` in a clean clone of commit eec9dab, gave SIGNOFF FAIL with one failing
+check, `rebuilt`, since that commit holds no views yet; every other sign-off check passed, hold among
+them (+0.033 ns).
+Of the own checks, clock-tree failed with an insertion delay of 2.722 ns at slow against at most
+2.7 ns (signoff/pending), and scan-shift failed on the 96 spare flops, which the scan trace now counts
+apart (commit c95eb34; on pass_11's netlist it passes).
+The views and runs/signoff.csv are now those of pass_11, so that a release run, one `make signoff` in
+a clean clone of the commit that carries them, repeats pass_11 and compares them; it has not been
+made.
+A metal-only change was rehearsed on pass_11's database (scripts/spare_eco/dry_run.sh, which
+`make spare-dry-run` runs on the checkout's final database): one spare flop and
+two spare gates connected, 10 nets routed with every other wire held, and sign-off's frozen check
+passed with no cell added, removed or moved (runs/spare_dry_run.rst).
+The tool fault of the ECO's router stands in signoff/pending under a 'tool:' reason, as in 1.1.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
+
+## Releases
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 1a1d80d (records 4b61657) | pass_5, `make signoff` in a clean clone | SIGNOFF FAIL, 28 passed: hold -0.064 ns at fast, 2 slew pins, insertion 2.717 ns | first full flow with the ECO stage |
+| 1.1 | 0f8caff (flow of f33c38a) | pass_9, `make signoff` in a clean clone of f33c38a, started again at 0f8caff | SIGNOFF PASS, 31 passed, every own check passing; `--release` PASS | ECO routes only the nets it changes, electrical round, scan chains ordered by clock leaf |
+| 1.2 | not yet made | pass_11 (eec9dab) is its candidate | pass_11: SIGNOFF FAIL (rebuilt, no committed views); clock-tree 2.722 ns | spare cells, clock gates left on their trunks, function-mode hold round on the final wires, abstract with TopMetal1 pins, committed views |
+
+Releases are named by commit; a tag may stand beside a commit but is not the record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.419 ns | pass_9 (sign-off) |
-| hold at slow, typical and fast, both modes | 0 or more | +0.028 ns (fast, both modes) | pass_9 (sign-off) |
-| clk_ring and clk_scan setup | 0 or more | met | pass_9 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 288 fF of 300 at slow | pass_9 (sign-off) |
-| clock-pin slew at typical | 150 ps | 90.4 ps at most | pass_9 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.307 ns | pass_11 (sign-off) |
+| hold at slow, typical and fast, both modes | 0 or more | +0.033 ns (shift, fast), +0.037 ns (function, fast) | pass_11 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_11 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 296 fF of 300 at slow | pass_11 (sign-off) |
+| clock-pin slew at typical | 150 ps | 109.6 ps at most | pass_11 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_9 (sign-off) |
-| planned size | about 31,000 placed cells | 62,189 cells after routing, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_9 (sign-off) |
-| utilization | 53% at the start | 56.5% after routing | pass_9 (sign-off) |
-| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_9 |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_9 (sign-off) |
-| clk_core insertion delay | 2.7 ns at most | 2.694 ns at slow (mean 2.236 ns, skew 0.744 ns), 1.232 ns at fast | pass_9, make clock-tree |
-| macros ahead of the registers | about 0.4 ns | 0.348 ns on average at slow | pass_9, make clock-tree |
-| static IR drop | 3% a rail | 0.27% (3.28 mV) on the workload's power | pass_9 (sign-off) |
-| DC current density of the grid | the kit's limits | 0.535 of the limit at most | pass_9, make current-density |
-| power on the sustained workload | | 68.8 mW | pass_9 (sign-off) |
-| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_9, make scan-shift |
-| no control output unknown after reset | none | RTL and final netlist pass | pass_9, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_9, make sky130-compare |
-| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_9, make sky130-counts |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_11 (sign-off) |
+| planned size | about 31,000 placed cells | 63,042 cells after routing, 816 spares among them, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_11 (sign-off) |
+| utilization | 53% at the start | 56.9% after routing | pass_11 (sign-off) |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_11 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_11 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | **2.722 ns** at slow (mean 2.230 ns, skew 0.766 ns), 1.234 ns at fast; open (signoff/pending) | pass_11, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.326 ns on average at slow | pass_11, make clock-tree |
+| static IR drop | 3% a rail | 0.32% (3.81 mV) on the workload's power | pass_11 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.374 of the limit at most | pass_11, make current-density |
+| power on the sustained workload | | 69.2 mW | pass_11 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) with the trace of c95eb34 | pass_11's netlist, make scan-shift |
+| no control output unknown after reset | none | RTL and final netlist pass | pass_11, make reset-state |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_11, make sky130-compare |
+| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_11, make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
 
@@ -78,8 +90,9 @@ Figures come from the runs named, recorded in runs/runs.rst.
 | tests/formal/ | the proofs of the surviving mutants (SymbiYosys), with the script that writes the mutated copies |
 | constraints/ | SDC by mode: func.sdc and shift.sdc, sharing environment.sdc |
 | flow/ | the OpenROAD-flow-scripts configuration and hooks (floorplan, pins, grid, scan, placement, clock tree, wire parasitics, the ECO stage, the views), the sky130 reference synthesis |
-| scripts/ | the project's own checks and the layout picture |
+| scripts/ | the project's own checks, the view writers, the spare dry run and the layout picture |
 | signoff/ | the sign-off configuration, the specification's limits and the open items |
+| views/ | the committed hand-off views (abstract, timing models, pin table, spare map), generated by make handoff-update |
 | doc/ | the plan (the specification with its floorplan and clocking), the interface, the integration notes (views, pins, kit mapping, power, clocks and port budgets) and the design review |
 | runs/ | the table of runs, their records and pictures |
 
@@ -105,7 +118,7 @@ targets (`make check-floorplan`) and `signoff run --early` on the placed databas
 `make signoff` rebuilds the design from a clean checkout to GDS (`make finish`, results in
 build/ihp), synthesizes the sky130 reference, runs the whole sign-off and then the project's own
 checks, and passes only on SIGNOFF PASS with every own check passing.
-It takes about three hours on eight threads (pass_9: 1 h 53 min to the end of the ECO stage, then about an hour for sign-off and the own checks).
+It takes about two and a half hours on eight threads (pass_11: 1 h 45 min to the end of the ECO stage, then about 40 minutes for sign-off and the own checks).
 The own checks are also targets of their own:
 
 | Target | Check |
@@ -118,11 +131,15 @@ The own checks are also targets of their own:
 | `make sky130-counts` | flops and clock gates of both netlists before scan |
 | `make sky130-compare` | the sustained workload on the final IHP and the sky130 netlists, cycle for cycle |
 
+Spare cells are placed in the place stage, after global placement, and every later stage counts
+them and stops if one has moved or changed.
+
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (GDS), and `make eco`, the
 repair on the routed database with parasitics extracted as sign-off extracts them, as the flow
 variant eco, which sign-off and the own checks read.
-It runs four rounds (hold in shift; slew, capacitance, setup and hold in function mode; drivers sized
-or buffered from their nets' routed length; hold in shift on the final wires), and each round routes
+It runs five rounds (hold in shift; slew, capacitance, setup and hold in function mode; drivers sized
+or buffered from their nets' routed length; hold in function mode and then in shift on the final
+wires), and each round routes
 only the nets that it changed, with antenna rounds, and keeps the other wires, the clock tree's
 among them, bar a few that the router moves beside the changed nets.
 Each round extracts in an OpenROAD process of its own, since the detailed router misreads wires that
@@ -133,6 +150,9 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make views` | the hand-off views in build/views (doc/integration.rst) |
+| `make handoff` | only the views that the chip top reads, which `make signoff` builds for the rebuilt check |
+| `make handoff-update` | copies those views into views/, from a release run's database |
+| `make spare-dry-run` | a metal-only change on the spares of the final database, in a scratch copy under build/spare_eco, with the frozen check, DRC and LVS (runs/spare_dry_run.rst) |
 | `make pictures` | pictures of the final layout's cells and routed wire |
 | `make rc-fit` | per-layer wire resistance and capacitance fitted to sign-off's extraction |
 | `make rc-correlation` | the flow's global-route estimate against sign-off on the worst 20 endpoints |
