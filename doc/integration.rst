@@ -315,7 +315,7 @@ TopMetal1 to TopMetal2.
 The check fails if pdngen reports an error, if a supply pin shape gets no cut, if a cut lands on a pin
 of the other net or on no pin, if a via's TopMetal1 enclosure overlaps the obstruction, or if
 ``check_power_grid`` finds a net in pieces.
-On the abstract of release 1.2 every pin shape took 315 cuts (21 vias of 15 cuts), 9,450 in all,
+On the abstract of pass_11 every pin shape took 315 cuts (21 vias of 15 cuts), 9,450 in all,
 and both nets were in one piece.
 On the abstract of release 1.1, whose TopMetal1 obstruction covered the whole block, pdngen laid the
 same 630 vias without a warning, every one of them inside the obstruction, and the check fails there.

@@ -8,7 +8,7 @@ foreach file [list $work/connected.def $work/changed_nets.txt $work/macros.txt] 
 source [file dirname [file normalize [info script]]]/wires.tcl
 
 # views as the flow read them
-# the session starts from the DEF, since held nets made special in a database read from the .odb have crashed
+# the process starts from the DEF, since held nets made special in a database read from the .odb have crashed
 # the router (sign-off's closing notes, ECOs)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef

@@ -10,7 +10,7 @@ source [file dirname [file normalize [info script]]]/wires.tcl
 read_db $work/connected.odb
 set block [ord::get_db_block]
 
-# wires of the changed nets from the route session
+# wires of the changed nets from the route process
 set channel [open $work/changed_nets.txt]
 set changed [split [string trim [read $channel]] "\n"]
 close $channel

@@ -33,9 +33,9 @@ them (+0.033 ns).
 Of the own checks, clock-tree failed with an insertion delay of 2.722 ns at slow against at most
 2.7 ns (signoff/pending), and scan-shift failed on the 96 spare flops, which the scan trace now counts
 apart (commit c95eb34; on pass_11's netlist it passes).
-The views and runs/signoff.csv are now those of pass_11, so that a release run, one `make signoff` in
-a clean clone of the commit that carries them, repeats pass_11 and compares them; it has not been
-made.
+The views and runs/signoff.csv are now those of pass_11, so that a clean-clone `make signoff` of the
+commit that carries them repeats pass_11 and compares them; that run has not been made, and with
+the clock-tree miss it would not sign the design off.
 A metal-only change was rehearsed on pass_11's database (scripts/spare_eco/dry_run.sh, which
 `make spare-dry-run` runs on the checkout's final database): one spare flop and
 two spare gates connected, 10 nets routed with every other wire held, and sign-off's frozen check
@@ -52,6 +52,10 @@ The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL fre
 | 1.2 | not yet made | pass_11 (eec9dab) is its candidate | pass_11: SIGNOFF FAIL (rebuilt, no committed views); clock-tree 2.722 ns | spare cells, clock gates left on their trunks, function-mode hold round on the final wires, abstract with TopMetal1 pins, committed views |
 
 Releases are named by commit; a tag may stand beside a commit but is not the record.
+
+## Targets
+
+The figures of the last run, pass_11:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
