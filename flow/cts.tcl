@@ -26,6 +26,7 @@ proc spread {loads} {
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set split_count 0
+set clone_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -50,6 +51,40 @@ foreach net [$block getNets] {
   } else {
     continue
   }
+  # a tree buffer with too many loads whose input comes from another tree buffer is copied instead, one copy a
+  # group on the same input net while that net keeps at most eight loads, so that no level is added below a
+  # branch that the tree builder has balanced (pass_11: the split buffers at the leaves of the seed gates' trees
+  # made the seed registers the latest of all, 2.722 ns at slow; at the tree stage the copies read 2.593 ns
+  # against 2.635)
+  set driver_inst [$driver getInst]
+  set input_net [expr {[$driver_inst findITerm A] eq "NULL" ? "NULL" : [[$driver_inst findITerm A] getNet]}]
+  set upstream_buffer 0
+  if {$input_net ne "NULL" && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set upstream_buffer 1 }
+    }
+  }
+  if {$upstream_buffer && [llength [$input_net getITerms]] + [llength $groups] - 1 <= 9} {
+    foreach group [lrange $groups 1 end] {
+      set name clone_[incr clone_count]
+      set copy [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_$name]
+      set group_net [odb::dbNet_create $block clknet_$name]
+      $group_net setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm X] connect $group_net
+      set xs {}
+      set ys {}
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $group_net
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+      }
+      $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $copy setPlacementStatus PLACED
+    }
+    continue
+  }
   foreach group $groups {
     set name split_[incr split_count]
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
@@ -69,7 +104,7 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
   }
 }
-utl::report "leaf nets: $split_count clock buffers added"
+utl::report "leaf nets: $split_count clock buffers added, $clone_count tree buffers copied"
 
 # far sinks
 # the tree builder leaves some registers on a trunk net far from its driver (pass_5: a history register 550 um
