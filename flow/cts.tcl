@@ -51,11 +51,14 @@ foreach net [$block getNets] {
   } else {
     continue
   }
-  # a tree buffer with too many loads whose input comes from another tree buffer is copied instead, one copy a
+  # a leaf buffer (every load a register) that is fed from another tree buffer is copied instead, one copy a
   # group on the same input net while that net keeps at most eight loads, so that no level is added below a
   # branch that the tree builder has balanced (pass_11: the split buffers at the leaves of the seed gates' trees
-  # made the seed registers the latest of all, 2.722 ns at slow; at the tree stage the copies read 2.593 ns
-  # against 2.635)
+  # made the seed registers the latest of all, 2.722 ns at slow); the first group stays on the driver, so a
+  # trunk whose loads include buffers or gates is never handled so, since its registers must leave the trunk
+  # (pass_12 copied trunk buffers too and left u_bin_map/u_bins/rd_data[18] on a trunk 380 um from its driver,
+  # with 206 ps of clock slew at typical)
+  set leaf_net [expr {[llength $sinks] == [llength $loads]}]
   set driver_inst [$driver getInst]
   set input_net [expr {[$driver_inst findITerm A] eq "NULL" ? "NULL" : [[$driver_inst findITerm A] getNet]}]
   set upstream_buffer 0
@@ -64,7 +67,7 @@ foreach net [$block getNets] {
       if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set upstream_buffer 1 }
     }
   }
-  if {$upstream_buffer && [llength [$input_net getITerms]] + [llength $groups] - 1 <= 9} {
+  if {$leaf_net && $upstream_buffer && [llength [$input_net getITerms]] + [llength $groups] - 1 <= 9} {
     foreach group [lrange $groups 1 end] {
       set name clone_[incr clone_count]
       set copy [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_$name]
