@@ -46,19 +46,22 @@ foreach net [$block getNets] {
   # their registers the latest of all, 2.694 ns at slow)
   if {[llength $loads] > 8} {
     set groups [split_groups $loads]
+    set trunk_sinks 0
   } elseif {[llength $sinks] && [spread $loads] > 250000} {
     set groups [split_groups $sinks]
+    set trunk_sinks [expr {[llength $sinks] < [llength $loads]}]
   } else {
     continue
   }
-  # a leaf buffer (every load a register) that is fed from another tree buffer is copied instead, one copy a
-  # group on the same input net while that net keeps at most eight loads, so that no level is added below a
-  # branch that the tree builder has balanced (pass_11: the split buffers at the leaves of the seed gates' trees
-  # made the seed registers the latest of all, 2.722 ns at slow); the first group stays on the driver, so a
-  # trunk whose loads include buffers or gates is never handled so, since its registers must leave the trunk
-  # (pass_12 copied trunk buffers too and left u_bin_map/u_bins/rd_data[18] on a trunk 380 um from its driver,
-  # with 206 ps of clock slew at typical)
-  set leaf_net [expr {[llength $sinks] == [llength $loads]}]
+  # a tree buffer fed from another tree buffer is copied instead, one copy a group on the same input net while
+  # that net keeps at most eight loads, so that no level is added below a branch that the tree builder has
+  # balanced (pass_11: the split buffers at the leaves of the seed gates' trees made the seed registers the
+  # latest of all, 2.722 ns at slow); on a leaf net (every load a register) the first group stays on the
+  # driver, which the tree builder placed among them; on a trunk every group of registers gets a copy, since
+  # the registers must leave the trunk (pass_12 left the first group on the trunk: u_bin_map/u_bins/rd_data[18]
+  # 380 um from its driver, 206 ps of clock slew at typical; a6b8a10 split the trunks' registers as pass_11
+  # did, and the split level behind a 250 um trunk leg made u_bin_map/u_bins/read_pending_q the latest
+  # register, 2.744 ns at slow on the flow's parasitics)
   set driver_inst [$driver getInst]
   set input_net [expr {[$driver_inst findITerm A] eq "NULL" ? "NULL" : [[$driver_inst findITerm A] getNet]}]
   set upstream_buffer 0
@@ -67,8 +70,10 @@ foreach net [$block getNets] {
       if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set upstream_buffer 1 }
     }
   }
-  if {$leaf_net && $upstream_buffer && [llength [$input_net getITerms]] + [llength $groups] - 1 <= 9} {
-    foreach group [lrange $groups 1 end] {
+  # (a net with more than eight loads keeps its first group of loads, whatever they are, on the driver)
+  set copied [expr {$trunk_sinks ? $groups : [lrange $groups 1 end]}]
+  if {$upstream_buffer && [llength [$input_net getITerms]] + [llength $copied] <= 9} {
+    foreach group $copied {
       set name clone_[incr clone_count]
       set copy [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_$name]
       set group_net [odb::dbNet_create $block clknet_$name]
