@@ -54,8 +54,8 @@ The IHP figures are the slower of rise and fall at a clock slew of 0.107 ns and 
 The sky130 macros come with a typical corner only, so their figures are estimates, and the
 sky130 build is synthesized but never timed.
 On IHP the 512x32 leaves about 2 ns of the 8.68 ns cycle for wire, setup and uncertainty, which
-is why the macro clocks are taken from an earlier tap of the tree (0.348 ns ahead of the registers
-on average at slow, run pass_11).
+is why the macro clocks are taken from an earlier tap of the tree (0.335 ns ahead of the registers
+on average at slow, run pass_14).
 
 The pins differ as follows.
 None of them reaches a port of the block, so the chip has no access to the macros' BIST.
@@ -129,7 +129,7 @@ TopMetal1                    north-south 6 um             100 um a net, VDD   th
 TopMetal2                                                                     left to the chip
 ============================ =========== ================ =================== ====================================
 
-The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_11).
+The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_14).
 The chip joins its TopMetal2 grid to them with TopVia2, along their length, and routes nothing of
 its own on TopMetal1 or below over the block.
 
@@ -144,11 +144,11 @@ sustained workload (``test=workload``).
 ====================================== ================ ======================================== =============
 Figure                                 Limit            Measured                                 Run
 ====================================== ================ ======================================== =============
-static drop on VDD                     3%               0.32% (3.81 mV)                          pass_11
-static drop on VSS                     3%               0.26% (3.09 mV)                          pass_11
-power on the sustained workload                         69.2 mW, of which 24.0 mW in the clock   pass_11
+static drop on VDD                     3%               0.32% (3.86 mV)                          pass_14
+static drop on VSS                     3%               0.28% (3.41 mV)                          pass_14
+power on the sustained workload                         69.4 mW, of which 24.3 mW in the clock   pass_14
                                                         network (about 58 mA from VDD)
-grid current density                   the kit's DC     0.374 of the limit at most               pass_11
+grid current density                   the kit's DC     0.420 of the limit at most               pass_14
                                        limits
 ====================================== ================ ======================================== =============
 
@@ -164,9 +164,8 @@ clk_ring runs at 40 MHz and is asynchronous to clk_core.
 Periods and uncertainties are given in the design plan (Clocks, resets and modes).
 
 The clk_core insertion delay must be 2.7 ns at most, to balance with the framer.
-Run pass_11 measured 2.722 ns at slow to the latest register (mean 2.230 ns) and 1.234 ns at fast
-(``make clock-tree``), 0.022 ns over the limit, which is an open item of the design plan; release
-1.1 (pass_9) measured 2.694 ns.
+Run pass_14 measured 2.675 ns at slow to the latest register (mean 2.255 ns) and 1.294 ns at fast
+(``make clock-tree``), 0.025 ns within the limit; release 1.1 (pass_9) measured 2.694 ns.
 
 Modes
 ~~~~~
@@ -227,8 +226,8 @@ Port budgets
 
 The budgets are the delays outside the block, from the specification (statement of work,
 Targets, and interface, Ports).
-Each counts from the mean arrival of its clock at the block's registers, which was 2.13 ns for
-clk_core and 1.06 ns for clk_ring at slow in run pass_11.
+Each counts from the mean arrival of its clock at the block's registers, which was 2.15 ns for
+clk_core and 1.02 ns for clk_ring at slow in run pass_14.
 Every input is sampled by a register at its pin and every output comes from a register, with no
 path from an input port to an output port.
 Inputs are driven by sg13g2_buf_2 (the clocks by sg13g2_buf_8), and every output carries 20 fF.
@@ -262,9 +261,9 @@ With that default the flow runs first, and with any other database it does not.
 The files that the chip top reads (the abstract, the four timing models and the pin table) and the
 spare map are committed under ``views/``, as ``make handoff-update`` copied them from the run named
 below; ``make signoff`` builds them again and sign-off's rebuilt check compares the two.
-The committed views and every figure in this section come from run pass_11, ``make signoff`` in a
-clean clone of commit eec9dab, the candidate of release 1.2, which is not signed off (README,
-Releases); release 1.1 is commit 0f8caff, run pass_9.
+The committed views and every figure in this section come from run pass_14, ``make signoff`` of
+commit 035cf0a, the candidate of release 1.2, which is not signed off (README, Releases); release
+1.1 is commit 0f8caff, run pass_9.
 
 ===================================== ==================================================================
 File                                  Contents
@@ -315,7 +314,7 @@ TopMetal1 to TopMetal2.
 The check fails if pdngen reports an error, if a supply pin shape gets no cut, if a cut lands on a pin
 of the other net or on no pin, if a via's TopMetal1 enclosure overlaps the obstruction, or if
 ``check_power_grid`` finds a net in pieces.
-On the abstract of pass_11 every pin shape took 315 cuts (21 vias of 15 cuts), 9,450 in all,
+On the abstracts of pass_11 and pass_14 every pin shape took 315 cuts (21 vias of 15 cuts), 9,450 in all,
 and both nets were in one piece.
 On the abstract of release 1.1, whose TopMetal1 obstruction covered the whole block, pdngen laid the
 same 630 vias without a warning, every one of them inside the obstruction, and the check fails there.
@@ -398,10 +397,10 @@ A chip without that tool can use the written constraints of each model, in which
 pins are already resolved.
 They carry no driving cell on the clock ports and belong to one corner each.
 
-Figures of pass_11
+Figures of pass_14
 ~~~~~~~~~~~~~~~~~~
 
-The views of run pass_11 as ``scripts/views/figures.py`` printed them (times in ns, capacitance in
+The views of run pass_14 as ``scripts/views/figures.py`` printed them (times in ns, capacitance in
 fF).
 The framer balances its clock against the insertion delays of the model; sign-off's latest register
 arrival with the 5% late derate is given in the README.
@@ -411,23 +410,23 @@ Worst port slack against the SDC budgets, extracted parasitics and OCV derates (
 ===== ======= ========= ========== ========== ========= =========
 mode  ports   direction setup slow setup fast hold slow hold fast
 ===== ======= ========= ========== ========== ========= =========
-func  epoch_* input     2.440      3.208      0.628     0.210
-func  out_*   output    3.643      4.466      0.535     0.164
-func  ring_*  input     12.048     12.814     0.397     0.090
-func  ring_*  output    11.602     12.647     0.775     0.290
-func  rst_*   input     5.605      7.381      none      none
-func  scan_*  input     3.498      5.234      0.200     0.041
-func  sym_*   input     3.176      4.006      0.273     0.084
-func  sym_*   output    2.932      3.935      1.277     0.439
-shift epoch_* input     28.469     29.232     0.620     0.206
-shift out_*   output    28.454     29.282     0.543     0.168
-shift ring_*  input     28.145     29.120     0.614     0.198
-shift ring_*  output    28.407     29.290     0.480     0.150
-shift rst_*   input     22.767     27.270     0.696     0.218
-shift scan_*  input     28.318     29.177     0.191     0.037
-shift scan_*  output    28.224     29.139     0.676     0.225
-shift sym_*   input     28.405     29.230     0.264     0.080
-shift sym_*   output    28.143     29.151     1.285     0.443
+func  epoch_* input     2.436      3.201      0.625     0.214
+func  out_*   output    3.627      4.465      0.509     0.155
+func  ring_*  input     11.180     12.493     0.420     0.097
+func  ring_*  output    11.596     12.636     0.866     0.310
+func  rst_*   input     5.560      7.361      none      none
+func  scan_*  input     3.361      5.185      0.540     0.118
+func  sym_*   input     3.169      3.995      0.319     0.105
+func  sym_*   output    2.963      3.953      1.249     0.423
+shift epoch_* input     28.465     29.226     0.617     0.209
+shift out_*   output    28.438     29.280     0.517     0.159
+shift ring_*  input     27.243     28.784     0.662     0.215
+shift ring_*  output    28.432     29.291     0.543     0.159
+shift rst_*   input     22.401     27.095     0.688     0.209
+shift scan_*  input     28.175     29.125     0.533     0.114
+shift scan_*  output    28.171     29.129     0.642     0.207
+shift sym_*   input     28.398     29.219     0.311     0.101
+shift sym_*   output    28.174     29.168     1.257     0.427
 ===== ======= ========= ========== ========== ========= =========
 
 Input setup and hold at the block pins (ns, worst pin and edge of the group)
@@ -435,18 +434,18 @@ Input setup and hold at the block pins (ns, worst pin and edge of the group)
 ===== ======= ======== ========== ========== ========= =========
 mode  group   clock    setup slow setup fast hold slow hold fast
 ===== ======= ======== ========== ========== ========= =========
-func  epoch_* clk_core -0.947     -0.495     1.103     0.552
-func  ring_*  clk_ring 0.161      -0.059     0.336     0.241
-func  rst_*   clk_core -0.947     -0.504     none      none
-func  rst_*   clk_ring 0.040      -0.103     none      none
-func  scan_*  clk_core -0.801     -0.468     1.547     0.725
-func  scan_*  clk_ring 0.001      -0.111     0.165     0.168
-func  sym_*   clk_core -0.892     -0.496     1.472     0.680
-shift epoch_* clk_core -0.947     -0.495     1.103     0.552
-shift ring_*  clk_core -0.617     -0.379     1.113     0.561
-shift rst_*   clk_core 4.479      1.370      1.023     0.539
-shift scan_*  clk_core -0.776     -0.432     1.547     0.725
-shift sym_*   clk_core -0.892     -0.496     1.472     0.680
+func  epoch_* clk_core -0.966     -0.502     1.124     0.559
+func  ring_*  clk_ring 1.005      0.258      0.283     0.218
+func  rst_*   clk_core -0.982     -0.512     none      none
+func  rst_*   clk_ring 0.023      -0.101     none      none
+func  scan_*  clk_core -0.795     -0.423     1.205     0.651
+func  scan_*  clk_ring 0.146      -0.055     0.035     0.117
+func  sym_*   clk_core -0.904     -0.497     1.446     0.671
+shift epoch_* clk_core -0.966     -0.502     1.124     0.559
+shift ring_*  clk_core 0.200      -0.080     1.088     0.557
+shift rst_*   clk_core 4.805      1.523      1.050     0.558
+shift scan_*  clk_core -0.659     -0.394     1.205     0.651
+shift sym_*   clk_core -0.904     -0.497     1.446     0.671
 ===== ======= ======== ========== ========== ========= =========
 
 Clock to output with the SDC's port load, propagated clocks (ns, slowest at slow, fastest at fast)
@@ -454,13 +453,13 @@ Clock to output with the SDC's port load, propagated clocks (ns, slowest at slow
 ===== ====== ======== ========= =================== ===================
 mode  group  clock    load (fF) slowest pin at slow fastest pin at fast
 ===== ====== ======== ========= =================== ===================
-func  out_*  clk_core 20        3.214               1.133
-func  ring_* clk_ring 20        2.481               0.792
-func  sym_*  clk_core 20        3.514               1.423
-shift out_*  clk_core 20        3.214               1.133
-shift ring_* clk_core 20        3.258               1.112
-shift scan_* clk_core 20        3.437               1.194
-shift sym_*  clk_core 20        3.514               1.423
+func  out_*  clk_core 20        3.251               1.135
+func  ring_* clk_ring 20        2.450               0.795
+func  sym_*  clk_core 20        3.505               1.419
+shift out_*  clk_core 20        3.250               1.135
+shift ring_* clk_core 20        3.255               1.134
+shift scan_* clk_core 20        3.508               1.187
+shift sym_*  clk_core 20        3.505               1.419
 ===== ====== ======== ========= =================== ===================
 
 Clock insertion delay in the func model, rising edge, without OCV derates (ns)
@@ -468,8 +467,8 @@ Clock insertion delay in the func model, rising edge, without OCV derates (ns)
 ======== =========== =========== =========== ===========
 clock    min at slow max at slow min at fast max at fast
 ======== =========== =========== =========== ===========
-clk_core 1.513       2.472       0.676       1.141
-clk_ring 0.875       1.082       0.418       0.514
+clk_core 1.585       2.418       0.708       1.197
+clk_ring 0.847       1.096       0.397       0.514
 ======== =========== =========== =========== ===========
 
 Pin capacitance with the block's own wire, func model (fF)
@@ -477,18 +476,18 @@ Pin capacitance with the block's own wire, func model (fF)
 ========= ========= ===== ================= =================
 pins      direction count at slow           at fast
 ========= ========= ===== ================= =================
-clk_core  input     1     123.100           108.500
-clk_ring  input     1     218.400           172.700
-epoch_*   input     1     154.700           122.500
-out_*     output    33    36.600 to 153.800 28.700 to 120.800
-ring_*    input     10    94.300 to 164.700 74.900 to 130.400
-ring_*    output    10    9.900 to 135.800  7.800 to 106.700
+clk_core  input     1     128.200           112.500
+clk_ring  input     1     194.500           153.900
+epoch_*   input     1     156.900           124.200
+out_*     output    33    36.900 to 153.800 29.000 to 120.900
+ring_*    input     10    94.400 to 173.300 74.900 to 137.000
+ring_*    output    10    9.900 to 140.800  7.800 to 110.700
 rst_*     input     2     3.300 to 4.100    3.400 to 4.000
-scan_*    input     9     3.300 to 46.800   3.000 to 37.800
+scan_*    input     9     3.100 to 66.000   2.900 to 52.900
 scan_*    output    8     1.300 to 2.800    1.000 to 2.200
-sym_*     input     38    3.100 to 46.200   3.300 to 37.300
+sym_*     input     38    3.100 to 46.300   3.300 to 37.400
 sym_*     output    1     2.700             2.100
-test_mode input     1     85.900            70.400
+test_mode input     1     91.000            74.500
 ========= ========= ===== ================= =================
 
 Pins without a timing arc in a model
@@ -541,5 +540,5 @@ final database with ``scripts/views/pins.tcl`` and fails on any of the following
 - a north or south edge with a pin missing or a pin of another group, or a pin on the east edge,
 - a line of the abstract's macro that the script does not read.
 
-On pass_11 it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
+On pass_11, whose pin table pass_14 repeats, it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
 and VSS.

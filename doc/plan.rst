@@ -456,6 +456,15 @@ Once the tree stands, any clock net with more than eight loads, and any net that
 registers over more than 250 um, gets a buffer for each group of at most eight nearby loads,
 since the tree builder leaves the roots of small gated trees with 16 loads and hangs a few
 registers straight on long trunk nets.
+Clock gates stay on their trunk net, and only the registers move to the new buffers.
+Where the net's driver is itself a buffer fed from a tree buffer, and the net that feeds it keeps at
+most eight loads, the driver is copied on that same input net in place of a new buffer level, one copy
+at the centre of each group: on a leaf net, whose loads are all registers, for each group but the
+first, which stays on the driver; on a trunk, for each group of its registers, so that none stays on
+the trunk.
+No level is then added below a branch that the tree builder has balanced (the latest registers of
+pass_9, pass_11 and pass_13 sat below such added levels, and pass_12, which left one register on a
+trunk, read 206 ps of clock slew there).
 A group of sinks more than 400 um from its driver gets a buffer at its centre, with one more every
 800 um on the way, since a register hung on a trunk 550 um from its driver saw 243 ps of clock slew
 at typical (run pass_5); the tree's own legs are left as built, because buffers on them added
@@ -589,13 +598,12 @@ The run records give the dry run of such a change on release 1.2.
 Open items
 ~~~~~~~~~~
 
-The clk_core insertion delay misses its 2.7 ns target by 0.022 ns at slow (2.722 ns in run
-pass_11, against 2.643 ns in pass_8 and 2.694 ns in pass_9).
-The latest registers sit below a buffer level that the leaf split adds after the tree builder has
-balanced the branch: in pass_9 in front of the reply gate of cfg_regs and at the root of its tree,
-and in pass_11, with the clock gates left on their trunks, at the leaves of the seed gates' trees.
-Copying a leaf buffer that is fed from another tree buffer, in place of a buffer below it, read
-2.593 ns at the tree stage (trial_10c) and has not been routed.
+The clk_core insertion delay meets its 2.7 ns target with 0.025 ns in hand (2.675 ns at slow in run
+pass_14, against 2.643 ns in pass_8, 2.694 ns in pass_9 and 2.722 ns in pass_11), so the margin of
+pass_8 is not regained.
+The latest register, u_history/slot_written[10], lies on the register tree; on the routed base
+before the ECO the flow's own parasitics read 2.540 ns, 0.135 ns under sign-off's figure of the
+final database; the ECO's function round rerouted 11 clock nets, and the gap was not traced further.
 
 The paths from ``u_spreader/seed_user[0]`` and ``seed_user[2]`` into ``u_cfg_regs`` and the spreader
 run through chains of sg13g2_buf_1 and sg13g2_buf_2 fanout buffers that the repairs built at

@@ -44,6 +44,9 @@ trial_10b 53e6695      clock tree   +0.024     0          +0.049   --    not rou
 pass_10   53e6695      sign-off     +0.312     0          -0.053   0     0            1.009     63,031  56.9%
 pass_11   53e6695      sign-off     +0.307     0          +0.033   0     0            1.009     63,042  56.9%
 trial_10c 53e6695      clock tree   +0.030     0          +0.050   --    not routed   --        --      --
+pass_12   53e6695      sign-off     +0.010     0          +0.041   0     0            1.008     63,012  56.9%
+pass_13   53e6695      ECO          --         --         --       --    --           --        --      --
+pass_14   53e6695      sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -80,6 +83,10 @@ pass_10 is make eco and make signoff in a clean clone of 78f2509, the first flow
 (pass_10.rst).
 pass_11 is make signoff in a clean clone of eec9dab (pass_11.rst), stopped by hand in its last own
 check, which then ran again alone.
+pass_12 is make signoff in a clean clone of 25da85c, trial_10c's flow committed (pass_12.rst).
+pass_13 is make signoff in a clean clone of a6b8a10, stopped in the ECO stage (pass_13.rst).
+pass_14 is make signoff of 035cf0a in the working checkout, with the stages up to placement kept from
+an earlier run of the same inputs (pass_14.rst with pass_14_paths.rst).
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -95,6 +102,6 @@ rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4
 (the release run) with pass_5_paths.rst, trials_6.rst (trial_6a to trial_6c), pass_6.rst, pass_8.rst with pass_8_paths.rst, trials_9.rst
 (trial_9a to trial_9e), pass_9.rst (release 1.1) with pass_9_paths.rst, trials_10.rst (trial_10a to
 trial_10c and the insertion-delay trace), pass_10.rst, pass_11.rst with pass_11_paths.rst,
-spare_dry_run.rst (the metal-only rehearsal on pass_11) and abstract_top.rst (the abstract in a
-small top);
+spare_dry_run.rst (the metal-only rehearsal on pass_11), abstract_top.rst (the abstract in a
+small top), pass_12.rst, pass_13.rst, and pass_14.rst with pass_14_paths.rst;
 the own checks' failing inputs are in checks.rst.

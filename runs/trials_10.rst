@@ -103,4 +103,13 @@ At the tree stage it made 33 copies and 19 split buffers in place of 90, and rea
 (mean 2.313, skew 0.553; pass_11's tree stage: 2.635, 2.314, 0.589), with the latest register back
 on the reply branch (core_rdata[53]), the macros 0.395 ns ahead and the tree stage's slack +0.030 ns
 (setup) and +0.050 ns (hold).
-It was not routed.
+It was not routed as a trial; committed as 25da85c, it was routed and signed off as pass_12
+(pass_12.rst): 2.617 ns at slow (mean 2.227, skew 0.650, latest register
+u_history/data_written[2]) and 1.252 ns at fast (mean 0.991, skew 0.389), with the macros 0.328 ns
+ahead at slow.
+Its rule also copied the drivers of 4 trunks that carry registers among their buffers, and left the
+first group of registers on each such trunk, one of them 380 um from its driver (206 ps of clock
+slew at typical, over the 150 ps limit).
+Commit a6b8a10 limits the copies to leaf nets, whose loads are all registers: at the tree stage 29
+copies and 38 split buffers, 2.595 ns at slow, and the trunks' registers on buffers of their own as
+in pass_11.

@@ -11,14 +11,14 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![routed design](runs/pass_11.png)
+![routed design](runs/pass_14.png)
 
-The picture is the database of run pass_11, the last run, with north up and fill cells left out.
+The picture is the database of run pass_14, the last run, with north up and fill cells left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, with the memories' wrappers in the channels
 between the pairs; shading is cell density, orange outlines are the soft blockages at the channel
 mouths, and the magenta marks are the 48 spare clusters.
-runs/pass_11_route.png shows the routed signal wire of the same database against track capacity.
+runs/pass_14_route.png shows the routed signal wire of the same database against track capacity.
 
 ## Status
 
@@ -27,19 +27,21 @@ The next release, 1.2, carries 816 spare cells in its base layers for metal-only
 plan, Spare cells), an abstract whose TopMetal1 supply straps are pins, and committed hand-off views
 under views/, which sign-off compares with those that `make signoff` builds.
 It is **not yet signed off**.
-Run pass_11, `make signoff` in a clean clone of commit eec9dab, gave SIGNOFF FAIL with one failing
-check, `rebuilt`, since that commit holds no views yet; every other sign-off check passed, hold among
-them (+0.033 ns).
-Of the own checks, clock-tree failed with an insertion delay of 2.722 ns at slow against at most
-2.7 ns (signoff/pending), and scan-shift failed on the 96 spare flops, which the scan trace now counts
-apart (commit c95eb34; on pass_11's netlist it passes).
-The views and runs/signoff.csv are now those of pass_11, so that a clean-clone `make signoff` of the
-commit that carries them repeats pass_11 and compares them; that run has not been made, and with
-the clock-tree miss it would not sign the design off.
+Run pass_14, `make signoff` of commit 035cf0a, gave SIGNOFF FAIL with one failing check,
+`rebuilt`, since the views that it compared were still those of pass_11; every other sign-off check
+passed, setup (+0.293 ns) and hold (+0.044 ns) among them, and the clock-pin slew fell to 56.1 ps.
+Its clock tree copies tree buffers in place of the split levels that made the latest registers of
+pass_11 miss the insertion-delay target (runs/pass_12.rst to pass_14.rst, trials_10.rst).
+pass_14 ran in the working checkout, with its stages up to placement kept from an earlier run of the
+same inputs; it is not the release run.
+The views and runs/signoff.csv are now those of pass_14, so that one `make signoff` in a clean clone
+of the commit that carries them can repeat pass_14, compare the views and sign the design off; that
+run has not been made.
 A metal-only change was rehearsed on pass_11's database (scripts/spare_eco/dry_run.sh, which
 `make spare-dry-run` runs on the checkout's final database): one spare flop and
 two spare gates connected, 10 nets routed with every other wire held, and sign-off's frozen check
-passed with no cell added, removed or moved (runs/spare_dry_run.rst).
+passed with no cell added, removed or moved (runs/spare_dry_run.rst); it has not been repeated on
+pass_14's database, whose clock tree differs.
 The tool fault of the ECO's router stands in signoff/pending under a 'tool:' reason, as in 1.1.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
@@ -49,36 +51,36 @@ The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL fre
 |---|---|---|---|---|
 | 1.0 | 1a1d80d (records 4b61657) | pass_5, `make signoff` in a clean clone | SIGNOFF FAIL, 28 passed: hold -0.064 ns at fast, 2 slew pins, insertion 2.717 ns | first full flow with the ECO stage |
 | 1.1 | 0f8caff (flow of f33c38a) | pass_9, `make signoff` in a clean clone of f33c38a, started again at 0f8caff | SIGNOFF PASS, 31 passed, every own check passing; `--release` PASS | ECO routes only the nets it changes, electrical round, scan chains ordered by clock leaf |
-| 1.2 | not yet made | pass_11 (eec9dab) is its candidate | pass_11: SIGNOFF FAIL (rebuilt, no committed views); clock-tree 2.722 ns | spare cells, clock gates left on their trunks, function-mode hold round on the final wires, abstract with TopMetal1 pins, committed views |
+| 1.2 | not yet made | pass_14 (035cf0a) is its candidate; its views and record are committed | pass_14: SIGNOFF FAIL (rebuilt only, against pass_11's views) | spare cells, clock gates left on their trunks, tree buffers copied in place of split levels, function-mode hold round on the final wires, abstract with TopMetal1 pins, committed views |
 
 Releases are named by commit; a tag may stand beside a commit but is not the record.
 
 ## Targets
 
-The figures of the last run, pass_11:
+The figures of the last run, pass_14 (`make signoff` of commit 035cf0a):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.307 ns | pass_11 (sign-off) |
-| hold at slow, typical and fast, both modes | 0 or more | +0.033 ns (shift, fast), +0.037 ns (function, fast) | pass_11 (sign-off) |
-| clk_ring and clk_scan setup | 0 or more | met | pass_11 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 296 fF of 300 at slow | pass_11 (sign-off) |
-| clock-pin slew at typical | 150 ps | 109.6 ps at most | pass_11 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.293 ns | pass_14 (sign-off) |
+| hold at slow, typical and fast, both modes | 0 or more | +0.044 ns (function, fast), +0.051 ns (shift, fast) | pass_14 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_14 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 58.2 fF of 64 at an SRAM output at slow | pass_14 (sign-off) |
+| clock-pin slew at typical | 150 ps | 56.1 ps at most | pass_14 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_11 (sign-off) |
-| planned size | about 31,000 placed cells | 63,042 cells after routing, 816 spares among them, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_11 (sign-off) |
-| utilization | 53% at the start | 56.9% after routing | pass_11 (sign-off) |
-| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_11 |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_11 (sign-off) |
-| clk_core insertion delay | 2.7 ns at most | **2.722 ns** at slow (mean 2.230 ns, skew 0.766 ns), 1.234 ns at fast; open (signoff/pending) | pass_11, make clock-tree |
-| macros ahead of the registers | about 0.4 ns | 0.326 ns on average at slow | pass_11, make clock-tree |
-| static IR drop | 3% a rail | 0.32% (3.81 mV) on the workload's power | pass_11 (sign-off) |
-| DC current density of the grid | the kit's limits | 0.374 of the limit at most | pass_11, make current-density |
-| power on the sustained workload | | 69.2 mW | pass_11 (sign-off) |
-| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) with the trace of c95eb34 | pass_11's netlist, make scan-shift |
-| no control output unknown after reset | none | RTL and final netlist pass | pass_11, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_11, make sky130-compare |
-| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_11, make sky130-counts |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_14 (sign-off) |
+| planned size | about 31,000 placed cells | 62,938 cells after routing, 816 spares among them, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_14 (sign-off) |
+| utilization | 53% at the start | 56.8% after routing | pass_14 (sign-off) |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_14 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_14 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | 2.675 ns at slow (mean 2.255 ns, skew 0.686 ns), 1.294 ns at fast | pass_14, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.335 ns on average at slow | pass_14, make clock-tree |
+| static IR drop | 3% a rail | 0.32% (3.86 mV) on the workload's power | pass_14 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.420 of the limit at most | pass_14, make current-density |
+| power on the sustained workload | | 69.4 mW | pass_14 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_14, make scan-shift |
+| no control output unknown after reset | none | RTL and final netlist pass | pass_14, make reset-state |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_12, make sky130-compare (pass_14: not finished when these figures were written) |
+| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_14, make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
 
@@ -122,7 +124,7 @@ targets (`make check-floorplan`) and `signoff run --early` on the placed databas
 `make signoff` rebuilds the design from a clean checkout to GDS (`make finish`, results in
 build/ihp), synthesizes the sky130 reference, runs the whole sign-off and then the project's own
 checks, and passes only on SIGNOFF PASS with every own check passing.
-It takes about two and a half hours on eight threads (pass_11: 1 h 45 min to the end of the ECO stage, then about 40 minutes for sign-off and the own checks).
+It takes about two and a half hours on eight threads (pass_12, in a clean clone: 1 h 45 min to the end of the ECO stage, then about an hour for sign-off and the own checks).
 The own checks are also targets of their own:
 
 | Target | Check |
