@@ -10,6 +10,7 @@ The leaf split copied the trunk buffer for every group of registers on a trunk a
 for every further group on a leaf net, 48 copies in all, and kept 19 split buffers.
 The views and runs/signoff.csv were renewed from this run's database after sign-off had judged
 them, and the committed ones compared were pass_11's.
+make signoff ended after 2 h 8 min with SIGNOFF FAIL and no own check failing.
 
 Before the ECO
 --------------
@@ -80,7 +81,7 @@ clock-tree         PASS: 2.675 ns at slow (mean 2.255, skew 0.686), 1.294 ns at 
 utilization        PASS, 56.8%
 current-density    PASS, 0.420 of the kit's DC limit
 sky130-counts      PASS, 6,523 flops and 56 clock gates in both
-sky130-compare     not finished when this record was written (pass_12: PASS)
+sky130-compare     PASS, equal over 39,131 core and 13,581 ring cycles of the workload
 ================== ==========================================================================
 
 The insertion delay at slow meets the 2.7 ns limit with 0.025 ns in hand; pass_8's 2.643 ns is not

@@ -79,7 +79,7 @@ The figures of the last run, pass_14 (`make signoff` of commit 035cf0a):
 | power on the sustained workload | | 69.4 mW | pass_14 (sign-off) |
 | scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_14, make scan-shift |
 | no control output unknown after reset | none | RTL and final netlist pass | pass_14, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_12, make sky130-compare (pass_14: not finished when these figures were written) |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_14, make sky130-compare |
 | equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_14, make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
