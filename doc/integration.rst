@@ -320,6 +320,15 @@ On the abstract of release 1.1, whose TopMetal1 obstruction covered the whole bl
 same 630 vias without a warning, every one of them inside the obstruction, and the check fails there.
 A chip router and a DRC run of the top were not tried.
 
+The abstract carries no antenna figures (no ANTENNAGATEAREA or ANTENNADIFFAREA on any pin), since
+OpenROAD's abstract writer writes none, so the chip's antenna check sees neither the gates behind
+the input pins nor the drivers behind the outputs.
+In pass_14's final database 51 of the 63 input ports reach cell inputs with no antenna diode on
+the net (the block's own antenna repair put sg13g2_antennanp cells on the other 12).
+The chip top therefore places an sg13g2_antennanp beside each wire that it brings to an input pin of
+fwdmod, and checks antennas on the chip's GDS, which holds the block's gates, rather than on the
+abstract.
+
 Timing models
 ~~~~~~~~~~~~~
 

@@ -601,14 +601,27 @@ Open items
 The clk_core insertion delay meets its 2.7 ns target with 0.025 ns in hand (2.675 ns at slow in run
 pass_14, against 2.643 ns in pass_8, 2.694 ns in pass_9 and 2.722 ns in pass_11), so the margin of
 pass_8 is not regained.
-The latest register, u_history/slot_written[10], lies on the register tree; on the routed base
-before the ECO the flow's own parasitics read 2.540 ns, 0.135 ns under sign-off's figure of the
-final database; the ECO's function round rerouted 11 clock nets, and the gap was not traced further.
+The latest registers, u_history/slot_written[*], hang on five leaf buffers above the macro column
+whose parent, a level-6 buffer of the tree, was legalized into the macro channel 694 um away; that
+leg and the leaf buffers' slow input edge take 0.58 ns, against about 0.2 ns on a short leg
+(runs/trials_11.rst).
+Neither moving that buffer to its loads nor handing its loads to its siblings above the macro column
+gained at global route, since the climb from the channel is then paid on the level above.
+The ECO adds 0.067 ns to the same register with the wires of its clock path unchanged: their
+capacitance to the wires round them grows, most likely because the tree's double-spacing rule is
+taken off for the ECO's routes (not checked shape by shape).
+Open measures: a tap of its own on the trunk for the branch above the macro column, and clock wires
+whose spacing the ECO's routes keep.
 
-The paths from ``u_spreader/seed_user[0]`` and ``seed_user[2]`` into ``u_cfg_regs`` and the spreader
-run through chains of sg13g2_buf_1 and sg13g2_buf_2 fanout buffers that the repairs built at
-placement (ten on the worst of them in pass_11, +0.370 ns at slow, the worst path after one
-clock-gate enable at +0.307 ns); rebuilding them as balanced trees was not tried.
+The paths from ``u_spreader/seed_user[*]`` into ``u_cfg_regs`` and the spreader run through chains
+of sg13g2_buf_1 and sg13g2_buf_2 fanout buffers that the repairs built at placement (ten on the worst
+of them in pass_11, +0.370 ns at slow; in pass_14 the worst setup path of the design, +0.293 ns at
+slow, runs from seed_user[1] through seven of them, with up to 1.0 ns of slew, into the spreader's
+state memory); rebuilding them as balanced trees was not tried.
+
+The abstract carries no antenna figures, and 51 of the 63 input ports reach cell inputs with no
+antenna diode (pass_14): the integration notes (Abstract) ask the chip top for a diode beside each
+wire that it brings to an input pin.
 
 The spare clusters keep out of the macro channels, so about 3,800 cells of the wrappers and the
 spreader's state update lie farther than 150 um from a cluster (up to 858 um in pass_11).

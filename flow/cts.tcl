@@ -61,7 +61,7 @@ foreach net [$block getNets] {
   # the registers must leave the trunk (pass_12 left the first group on the trunk: u_bin_map/u_bins/rd_data[18]
   # 380 um from its driver, 206 ps of clock slew at typical; a6b8a10 split the trunks' registers as pass_11
   # did, and the split level behind a 250 um trunk leg made u_bin_map/u_bins/read_pending_q the latest
-  # register, 2.744 ns at slow on the flow's parasitics)
+  # register, 2.847 ns at slow on the flow's parasitics of the routed base)
   set driver_inst [$driver getInst]
   set input_net [expr {[$driver_inst findITerm A] eq "NULL" ? "NULL" : [[$driver_inst findITerm A] getNet]}]
   set upstream_buffer 0

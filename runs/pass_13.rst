@@ -13,11 +13,16 @@ Figure                              pass_11          pass_12          pass_13
 tree stage, insertion at slow       2.635 ns         2.593 ns         2.595 ns
 global route, setup at slow         -0.123 ns        -0.056 ns        -0.232 ns
 routed base, insertion at slow      2.669 ns         2.563 ns         2.744 ns
-(the flow's parasitics)
+(the ECO's nominal SPEF)
+routed base, insertion at slow      2.711 ns         2.644 ns         2.847 ns
+(the ECO's slow SPEF)
 ECO shift round, nets changed       250              248              680
 =================================== ================ ================ ================
 
 The global-route figures are the flow's, at the end of that stage's repair.
+The routed-base figures were first read with the slow Liberty files on the nominal SPEF that the
+ECO writes; the row with its slow SPEF was read later (runs/trials_11.rst), and the arrivals below
+are of the nominal reading.
 
 The latest register of pass_13's routed base is u_bin_map/u_bins/read_pending_q at 2.744 ns; the next
 is 2.605 ns.

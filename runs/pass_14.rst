@@ -21,7 +21,9 @@ Figure                            pass_12          pass_13          pass_14
 tree stage, insertion at slow     2.593 ns         2.595 ns         2.604 ns
 global route, setup at slow       -0.056 ns        -0.232 ns        -0.776 ns
 routed base, insertion at slow    2.563 ns         2.744 ns         2.540 ns
-(the flow's parasitics)
+(the ECO's nominal SPEF)
+routed base, insertion at slow    2.644 ns         2.847 ns         2.609 ns
+(the ECO's slow SPEF)
 ================================= ================ ================ ================
 
 pass_14's global-route figure is a recovery check from u_core_reset/stage2_q into the reset pins
@@ -86,8 +88,10 @@ sky130-compare     PASS, equal over 39,131 core and 13,581 ring cycles of the wo
 
 The insertion delay at slow meets the 2.7 ns limit with 0.025 ns in hand; pass_8's 2.643 ns is not
 regained.
-On the routed base before the ECO the flow's parasitics read 2.540 ns; the gap to sign-off's 2.675 ns
-on the final database was not traced.
+On the routed base before the ECO the flow's parasitics were first read as 2.540 ns, which is the
+nominal SPEF with the slow Liberty files; the slow SPEF reads 2.609 ns there, and on the final
+database it reads 2.675 ns, as sign-off's parasitics do (runs/trials_11.rst, where the 0.067 ns
+that the ECO adds is traced; the second row of the table above comes from there).
 
 The worst paths of each mode and corner are in pass_14_paths.rst; the pictures are pass_14.png
 (cells, spare clusters in magenta) and pass_14_route.png (routed signal wire against track capacity;

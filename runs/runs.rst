@@ -47,6 +47,9 @@ trial_10c 53e6695      clock tree   +0.030     0          +0.050   --    not rou
 pass_12   53e6695      sign-off     +0.010     0          +0.041   0     0            1.008     63,012  56.9%
 pass_13   53e6695      ECO          --         --         --       --    --           --        --      --
 pass_14   53e6695      sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
+trial_11a 53e6695      clock tree   +0.038     0          +0.050   --    not routed   --        --      --
+trial_11b 53e6695      global route --         --         --       --    not routed   --        --      --
+trial_11c 53e6695      global route -0.004     -0.007     -0.261   0     not routed   --        --      --
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -87,6 +90,10 @@ pass_12 is make signoff in a clean clone of 25da85c, trial_10c's flow committed 
 pass_13 is make signoff in a clean clone of a6b8a10, stopped in the ECO stage (pass_13.rst).
 pass_14 is make signoff of 035cf0a in the working checkout, with the stages up to placement kept from
 an earlier run of the same inputs (pass_14.rst with pass_14_paths.rst).
+trial_11a to trial_11c rebuild pass_14's clock tree from its placement with a changed clock-tree hook
+(trials_11.rst): trial_11a and trial_11b move a tree buffer to its far loads, trial_11c hands those
+loads to its siblings; trial_11b's stage logs were overwritten by trial_11c's, and its figures in
+trials_11.rst come from the analysis script.
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -103,5 +110,6 @@ rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4
 (trial_9a to trial_9e), pass_9.rst (release 1.1) with pass_9_paths.rst, trials_10.rst (trial_10a to
 trial_10c and the insertion-delay trace), pass_10.rst, pass_11.rst with pass_11_paths.rst,
 spare_dry_run.rst (the metal-only rehearsal on pass_11), abstract_top.rst (the abstract in a
-small top), pass_12.rst, pass_13.rst, and pass_14.rst with pass_14_paths.rst;
+small top), pass_12.rst, pass_13.rst, pass_14.rst with pass_14_paths.rst, and trials_11.rst
+(trial_11a to trial_11c and the insertion-delay trace of pass_14);
 the own checks' failing inputs are in checks.rst.
