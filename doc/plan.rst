@@ -607,9 +607,9 @@ leg and the leaf buffers' slow input edge take 0.58 ns, against about 0.2 ns on 
 (runs/trials_11.rst).
 Neither moving that buffer to its loads nor handing its loads to its siblings above the macro column
 gained at global route, since the climb from the channel is then paid on the level above.
-The ECO adds 0.067 ns to the same register with the wires of its clock path unchanged: their
-capacitance to the wires round them grows, most likely because the tree's double-spacing rule is
-taken off for the ECO's routes (not checked shape by shape).
+The ECO adds 0.067 ns to the same register with the wires of its clock path nearly unchanged: the
+tree's double-spacing rule is taken off for the ECO's routes, which then lay signal wires at the
+default spacing beside clock wires (220 um on each side of one trunk net in pass_14).
 Open measures: a tap of its own on the trunk for the branch above the macro column, and clock wires
 whose spacing the ECO's routes keep.
 

@@ -15,8 +15,8 @@ parasitics" as 2.744 and 2.540 ns.
 Those figures were read with the slow Liberty files on the nominal SPEF that the ECO writes
 (``5_4_eco_shift_before.spef``), not on its slow one (``..._slow.spef``, capacitance scaled by 1.12
 as sign-off's slow corner is).
-Read again with the same script, the register clock pins of clk_core at slow on each routed base
-(``5_route.odb`` of the ECO variant):
+Read again by scripts/probes/clock_path.tcl, the register clock pins of clk_core at slow on each routed base
+(``5_route.odb`` of the base variant, with the SPEFs that the ECO's first round extracted from it):
 
 =========== ================= ================= ====================================
 Run         nominal SPEF      slow SPEF         latest register
@@ -35,8 +35,8 @@ in ``make clock-tree``.
 So the flow's extraction and sign-off's agree on the clock tree, and the 0.135 ns that the pass_14
 record left untraced was the nominal reading; the ECO adds 0.067 ns to this register.
 
-The clock path of u_history/slot_written[10] at slow, routed base against final database, both on
-the ECO's slow SPEF (arrival of the rising edge from the port, ns):
+The clock path of u_history/slot_written[10] at slow (scripts/probes/clock_path.tcl), routed base
+against final database, both on the ECO's slow SPEF (arrival of the rising edge from the port, ns):
 
 ===================================== ======== ======== ======= ==============================================
 Pin                                   base     final    change  Note
@@ -52,12 +52,29 @@ u_history/slot_written[10] CLK        2.609    2.675    +0.067
 ===================================== ======== ======== ======= ==============================================
 
 Capacitances are the SPEFs' totals (nominal).
-The wires of these nets are the same in both databases (the same lengths on every net of the path,
-clknet_1_1_1 320 um, clknet_6_60_0 1,703 um), so what grew is their capacitance to the wires round
-them, and those four nets make up the 0.067 ns.
-The likely cause, not checked shape by shape: the ECO takes the tree's double-spacing rule off the
-clock nets before it routes (trials_9.rst), and the signal wires that its rounds route can then run
-at the default spacing beside clock wires.
+The wires of these nets are nearly the same in the routed base (``base/5_route.odb``) and the final
+database: clknet_1_1_1 is 319.9 um long in both, clk_core 621.5 um, and clknet_6_60_0 and
+clknet_4_15_0 differ by 4 and 3 um.
+What grew is their capacitance to the wires beside them.
+scripts/probes/clock_neighbours.tcl listed the same-layer wire of other nets within 1 um of each clock
+wire in both databases:
+
+=================== ======================================== ========================================
+Clock net           routed base                              final database
+=================== ======================================== ========================================
+clknet_1_1_1        nearest at 0.64 um (double spacing);     hist_wr_data[16] and [19] on Metal3 at
+                    120 um of parallel wire within 1 um      0.22 um, 220.5 um each, on both sides;
+                                                             464 um within 1 um
+clk_core            nearest at 0.64 um; 385 um within 1 um   u_bin_map/net7592 (77 um) and
+                                                             held_user_q[4] (65 um) at 0.22 um;
+                                                             541 um within 1 um
+=================== ======================================== ========================================
+
+So the ECO's routes laid signal wires at the default spacing beside clock wires: the ECO takes the
+tree's double-spacing rule off the clock nets before it routes (trials_9.rst), and the rule then no
+longer keeps other wires away from them.
+Those four nets make up the 0.067 ns.
+
 The cause of the late branch itself is the leg from clkbuf_6_60_0_clk_core_regs: the tree builder
 legalized that level-6 buffer into the macro channel at y = 1,132 um, and its five leaf buffers
 (leaf_101, 104, 106, 107 and 108, 27 registers of u_history) lie together 694 um away, above the
@@ -74,9 +91,11 @@ Trials on the tree stage
 
 Each trial rebuilt the clock tree stage from pass_14's placement with a changed flow/cts.tcl, in a
 scratch copy on 4 threads, and was read by ``make clock-tree`` with parasitics estimated from
-placement; trial_11b and trial_11c went on to global route, read with parasitics from the global
-route again by an analysis script (the same script on pass_14's own global-route database gives
-the first column).
+placement; trial_11b and trial_11c went on to global route (the flow's stage), and were read by an
+analysis script outside the repository that loads the stage's database, routes it globally again,
+estimates parasitics from that route and lists every register clock pin's arrival at slow (the
+same script on pass_14's own global-route database gives the first column).
+The changed hooks were not committed.
 
 ======================================= ========== ========== ========== ==========
 Figure                                  pass_14    trial_11a  trial_11b  trial_11c
@@ -106,7 +125,7 @@ global route, registers' mean           2.313 ns   --         2.323 ns   2.325 n
 
 None of the three gains at global route, and none went on to detailed routing; flow/cts.tcl is
 unchanged.
-The two measures not tried are to keep the clock wires' spacing in the ECO's routes, for instance by
-holding them with a keep-out beside them as the spare dry run holds the wires outside its changed
-nets (0.067 ns on this register), and to give the branch above the macro column a tap of its own on
+The two measures not tried are to keep the clock wires' spacing in the ECO's routes, for instance with
+routing blockages beside the clock wires while the changed nets are routed (0.067 ns on this
+register), and to give the branch above the macro column a tap of its own on
 the trunk ahead of level 4, so that the climb is paid once.
