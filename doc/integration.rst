@@ -55,7 +55,7 @@ The sky130 macros come with a typical corner only, so their figures are estimate
 sky130 build is synthesized but never timed.
 On IHP the 512x32 leaves about 2 ns of the 8.68 ns cycle for wire, setup and uncertainty, which
 is why the macro clocks are taken from an earlier tap of the tree (0.335 ns ahead of the registers
-on average at slow, run pass_14).
+on average at slow, run pass_15).
 
 The pins differ as follows.
 None of them reaches a port of the block, so the chip has no access to the macros' BIST.
@@ -129,7 +129,7 @@ TopMetal1                    north-south 6 um             100 um a net, VDD   th
 TopMetal2                                                                     left to the chip
 ============================ =========== ================ =================== ====================================
 
-The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_14).
+The TopMetal1 straps are the supply pins, 15 of VDD and 15 of VSS (run pass_15).
 The chip joins its TopMetal2 grid to them with TopVia2, along their length, and routes nothing of
 its own on TopMetal1 or below over the block.
 
@@ -144,11 +144,11 @@ sustained workload (``test=workload``).
 ====================================== ================ ======================================== =============
 Figure                                 Limit            Measured                                 Run
 ====================================== ================ ======================================== =============
-static drop on VDD                     3%               0.32% (3.86 mV)                          pass_14
-static drop on VSS                     3%               0.28% (3.41 mV)                          pass_14
-power on the sustained workload                         69.4 mW, of which 24.3 mW in the clock   pass_14
+static drop on VDD                     3%               0.32% (3.86 mV)                          pass_15
+static drop on VSS                     3%               0.28% (3.41 mV)                          pass_15
+power on the sustained workload                         69.4 mW, of which 24.3 mW in the clock   pass_15
                                                         network (about 58 mA from VDD)
-grid current density                   the kit's DC     0.420 of the limit at most               pass_14
+grid current density                   the kit's DC     0.420 of the limit at most               pass_15
                                        limits
 ====================================== ================ ======================================== =============
 
@@ -164,8 +164,9 @@ clk_ring runs at 40 MHz and is asynchronous to clk_core.
 Periods and uncertainties are given in the design plan (Clocks, resets and modes).
 
 The clk_core insertion delay must be 2.7 ns at most, to balance with the framer.
-Run pass_14 measured 2.675 ns at slow to the latest register (mean 2.255 ns) and 1.294 ns at fast
-(``make clock-tree``), 0.025 ns within the limit; release 1.1 (pass_9) measured 2.694 ns.
+Run pass_15 (release 1.2) measured 2.675 ns at slow to the latest register (mean 2.255 ns) and
+1.294 ns at fast (``make clock-tree``), 0.025 ns within the limit; release 1.1 (pass_9) measured
+2.694 ns.
 
 Modes
 ~~~~~
@@ -227,7 +228,7 @@ Port budgets
 The budgets are the delays outside the block, from the specification (statement of work,
 Targets, and interface, Ports).
 Each counts from the mean arrival of its clock at the block's registers, which was 2.15 ns for
-clk_core and 1.02 ns for clk_ring at slow in run pass_14.
+clk_core and 1.02 ns for clk_ring at slow in run pass_15.
 Every input is sampled by a register at its pin and every output comes from a register, with no
 path from an input port to an output port.
 Inputs are driven by sg13g2_buf_2 (the clocks by sg13g2_buf_8), and every output carries 20 fF.
@@ -261,9 +262,11 @@ With that default the flow runs first, and with any other database it does not.
 The files that the chip top reads (the abstract, the four timing models and the pin table) and the
 spare map are committed under ``views/``, as ``make handoff-update`` copied them from the run named
 below; ``make signoff`` builds them again and sign-off's rebuilt check compares the two.
-The committed views and every figure in this section come from run pass_14, ``make signoff`` of
-commit 035cf0a, the candidate of release 1.2, which is not signed off (README, Releases); release
-1.1 is commit 0f8caff, run pass_9.
+The committed views were copied from run pass_14, ``make signoff`` of commit 035cf0a, and they are
+the views of release 1.2: commit cd2fdd9, run pass_15 (``make signoff`` in a clean clone, SIGNOFF
+PASS), whose ``make views`` wrote them again equal byte for byte and whose rebuilt check passed
+(README, Releases); every figure in this section is of those views and of pass_15's database.
+Release 1.1 is commit 0f8caff, run pass_9.
 
 ===================================== ==================================================================
 File                                  Contents
@@ -314,7 +317,7 @@ TopMetal1 to TopMetal2.
 The check fails if pdngen reports an error, if a supply pin shape gets no cut, if a cut lands on a pin
 of the other net or on no pin, if a via's TopMetal1 enclosure overlaps the obstruction, or if
 ``check_power_grid`` finds a net in pieces.
-On the abstracts of pass_11 and pass_14 every pin shape took 315 cuts (21 vias of 15 cuts), 9,450 in all,
+On the abstracts of pass_11, pass_14 and pass_15 every pin shape took 315 cuts (21 vias of 15 cuts), 9,450 in all,
 and both nets were in one piece.
 On the abstract of release 1.1, whose TopMetal1 obstruction covered the whole block, pdngen laid the
 same 630 vias without a warning, every one of them inside the obstruction, and the check fails there.
@@ -323,11 +326,16 @@ A chip router and a DRC run of the top were not tried.
 The abstract carries no antenna figures (no ANTENNAGATEAREA or ANTENNADIFFAREA on any pin), since
 OpenROAD's abstract writer writes none, so the chip's antenna check sees neither the gates behind
 the input pins nor the drivers behind the outputs.
-In pass_14's final database 51 of the 63 input ports reach cell inputs with no antenna diode on
+In pass_15's final database 51 of the 63 input ports reach cell inputs with no antenna diode on
 the net (the block's own antenna repair put sg13g2_antennanp cells on the other 12).
 The chip top therefore places an sg13g2_antennanp beside each wire that it brings to an input pin of
 fwdmod, and checks antennas on the chip's GDS, which holds the block's gates, rather than on the
 abstract.
+
+The GDS carries filler cells in the rows but no density fill on any layer (the flow's fill step,
+6_1_fill, copies the routed database), and sign-off's DRC of the block does not check layer density
+(its note in run pass_15); density fill and the density rules are left to the chip, over the block
+as over the rest of the die.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -406,11 +414,11 @@ A chip without that tool can use the written constraints of each model, in which
 pins are already resolved.
 They carry no driving cell on the clock ports and belong to one corner each.
 
-Figures of pass_14
+Figures of pass_15
 ~~~~~~~~~~~~~~~~~~
 
-The views of run pass_14 as ``scripts/views/figures.py`` printed them (times in ns, capacitance in
-fF).
+The views of run pass_15 (equal to pass_14's) as ``scripts/views/figures.py`` printed them (times in
+ns, capacitance in fF).
 The framer balances its clock against the insertion delays of the model; sign-off's latest register
 arrival with the 5% late derate is given in the README.
 
@@ -549,5 +557,5 @@ final database with ``scripts/views/pins.tcl`` and fails on any of the following
 - a north or south edge with a pin missing or a pin of another group, or a pin on the east edge,
 - a line of the abstract's macro that the script does not read.
 
-On pass_11, whose pin table pass_14 repeats, it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
+On pass_11, whose pin table pass_14 and pass_15 repeat, it passed with 115 signal pins (74 west, 23 north, 18 south) and 15 straps each of VDD
 and VSS.

@@ -598,9 +598,9 @@ The run records give the dry run of such a change on release 1.2.
 Open items
 ~~~~~~~~~~
 
-The clk_core insertion delay meets its 2.7 ns target with 0.025 ns in hand (2.675 ns at slow in run
-pass_14, against 2.643 ns in pass_8, 2.694 ns in pass_9 and 2.722 ns in pass_11), so the margin of
-pass_8 is not regained.
+The clk_core insertion delay meets its 2.7 ns target with 0.025 ns in hand (2.675 ns at slow in runs
+pass_14 and pass_15, release 1.2, against 2.643 ns in pass_8, 2.694 ns in pass_9 and 2.722 ns in
+pass_11), so the margin of pass_8 is not regained.
 The latest registers, u_history/slot_written[*], hang on five leaf buffers above the macro column
 whose parent, a level-6 buffer of the tree, was legalized into the macro channel 694 um away; that
 leg and the leaf buffers' slow input edge take 0.58 ns, against about 0.2 ns on a short leg
@@ -615,7 +615,7 @@ whose spacing the ECO's routes keep.
 
 The paths from ``u_spreader/seed_user[*]`` into ``u_cfg_regs`` and the spreader run through chains
 of sg13g2_buf_1 and sg13g2_buf_2 fanout buffers that the repairs built at placement (ten on the worst
-of them in pass_11, +0.370 ns at slow; in pass_14 the worst setup path of the design, +0.293 ns at
+of them in pass_11, +0.370 ns at slow; in pass_14 and pass_15 the worst setup path of the design, +0.293 ns at
 slow, runs from seed_user[1] through seven of them, with up to 1.0 ns of slew, into the spreader's
 state memory); rebuilding them as balanced trees was not tried.
 

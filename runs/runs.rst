@@ -50,6 +50,7 @@ pass_14   53e6695      sign-off     +0.293     0          +0.044   0     0      
 trial_11a 53e6695      clock tree   +0.038     0          +0.050   --    not routed   --        --      --
 trial_11b 53e6695      global route --         --         --       --    not routed   --        --      --
 trial_11c 53e6695      global route -0.004     -0.007     -0.261   0     not routed   --        --      --
+pass_15   53e6695      sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -94,6 +95,8 @@ trial_11a to trial_11c rebuild pass_14's clock tree from its placement with a ch
 (trials_11.rst): trial_11a and trial_11b move a tree buffer to its far loads, trial_11c hands those
 loads to its siblings; trial_11b's stage logs were overwritten by trial_11c's, and its figures in
 trials_11.rst come from the analysis script.
+pass_15 is make signoff in a clean clone of cd2fdd9, release 1.2 (pass_15.rst with pass_15_paths.rst):
+SIGNOFF PASS with every own check passing, and its final database equal to pass_14's byte for byte.
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -110,6 +113,7 @@ rc_fit.rst (the flow's wire parasitics against sign-off), pass_4.rst with pass_4
 (trial_9a to trial_9e), pass_9.rst (release 1.1) with pass_9_paths.rst, trials_10.rst (trial_10a to
 trial_10c and the insertion-delay trace), pass_10.rst, pass_11.rst with pass_11_paths.rst,
 spare_dry_run.rst (the metal-only rehearsal on pass_11), abstract_top.rst (the abstract in a
-small top), pass_12.rst, pass_13.rst, pass_14.rst with pass_14_paths.rst, and trials_11.rst
-(trial_11a to trial_11c and the insertion-delay trace of pass_14);
+small top), pass_12.rst, pass_13.rst, pass_14.rst with pass_14_paths.rst, trials_11.rst
+(trial_11a to trial_11c and the insertion-delay trace of pass_14), and pass_15.rst (release 1.2)
+with pass_15_paths.rst;
 the own checks' failing inputs are in checks.rst.

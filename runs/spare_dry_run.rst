@@ -1,5 +1,5 @@
-spare_dry: a metal-only change on the spares of pass_11
-=======================================================
+spare_dry: a metal-only change on the spares of pass_11 and of release 1.2
+===========================================================================
 
 The dry run rehearses a metal-only change on the spare cells of a routed, finished database: one
 spare flop and two spare gates of one cluster are taken off their tie nets and connected into nets
@@ -100,6 +100,33 @@ nets_rerouted        10
 So the change touched no base layer, and no wire outside the changed nets moved on any layer.
 The steps took 18 s (connect), 133 s (route), 14 s (splice), 30 s (compare), 69 s (frozen), 224 s
 (routing and antennas), 157 s (stream) and 1,338 s (DRC and LVS), 1,983 s in all.
+
+Release 1.2 base
+----------------
+
+The same script ran again, at commit cd2fdd9 with ``SPARE_ECO_DECKS=1`` on 4 threads, on
+``eco/6_final.odb`` of pass_14, which is byte for byte the final database of pass_15, the run of
+release 1.2.
+It chose the same cluster, spare_2_2 at (656.9, 452.6) um, now with 187 cells of u_cfg_regs within
+50 um, and made the same connections as in the table above (the same nets, drivers and distances,
+the flop's clock on clknet_leaf_242_clk_core_regs).
+The route process held 61,900 nets as special wires (933,073 shapes) and routed the 10 changed nets
+with no violation; the splice found no antenna violation::
+
+  compare: 180295 cells in the base, 180295 patched, 0 added, removed, moved, resized or turned
+  compare: 10 changed nets left out; 0 other nets with a changed wire or via, 0 of them clock nets
+  PASS  frozen       4 of 4 items passed, 70 s
+  PASS  antenna      1 of 1 items passed, 38 s
+  PASS  routing      6 of 6 items passed, 198 s
+  PASS  lvs          13 of 13 items passed, 526 s
+  PASS  drc          3 of 3 items passed, 1315 s
+  dry run: PASS (1877 s)
+
+The frozen items and figures are those of the table above: base_layers, pins, pin_order and outline
+pass with 0 changes; cells_added, cells_removed, cells_resized and cells_moved are 0, and
+nets_rerouted is 10.
+So on the release 1.2 base too the change touched no base layer, and no wire outside the changed
+nets moved.
 
 Why the wires are held
 ----------------------

@@ -11,38 +11,38 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![routed design](runs/pass_14.png)
+![routed design](runs/pass_15.png)
 
-The picture is the database of run pass_14, the last run, with north up and fill cells left out.
+The picture is the database of run pass_15, release 1.2, with north up and fill cells left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, with the memories' wrappers in the channels
 between the pairs; shading is cell density, orange outlines are the soft blockages at the channel
 mouths, and the magenta marks are the 48 spare clusters.
-runs/pass_14_route.png shows the routed signal wire of the same database against track capacity.
+runs/pass_15_route.png shows the routed signal wire of the same database against track capacity.
 
 ## Status
 
-Release 1.1 (run pass_9) is signed off.
-The next release, 1.2, carries 816 spare cells in its base layers for metal-only changes (design
-plan, Spare cells), an abstract whose TopMetal1 supply straps are pins, and committed hand-off views
-under views/, which sign-off compares with those that `make signoff` builds.
-It is **not yet signed off**.
-Run pass_14, `make signoff` of commit 035cf0a, gave SIGNOFF FAIL with one failing check,
-`rebuilt`, since the views that it compared were still those of pass_11; every other sign-off check
-passed, setup (+0.293 ns) and hold (+0.044 ns) among them, and the clock-pin slew fell to 56.1 ps.
-Its clock tree copies tree buffers in place of the split levels that made the latest registers of
-pass_11 miss the insertion-delay target (runs/pass_12.rst to pass_14.rst, trials_10.rst).
-pass_14 ran in the working checkout, with its stages up to placement kept from an earlier run of the
-same inputs; it is not the release run.
-The views and runs/signoff.csv are now those of pass_14, so that one `make signoff` in a clean clone
-of the commit that carries them can repeat pass_14, compare the views and sign the design off; that
-run has not been made.
-A metal-only change was rehearsed on pass_11's database (scripts/spare_eco/dry_run.sh, which
-`make spare-dry-run` runs on the checkout's final database): one spare flop and
-two spare gates connected, 10 nets routed with every other wire held, and sign-off's frozen check
-passed with no cell added, removed or moved (runs/spare_dry_run.rst); it has not been repeated on
-pass_14's database, whose clock tree differs.
+Release 1.2 (commit cd2fdd9, run pass_15) is signed off: one `make signoff` in a clean clone of
+that commit gave SIGNOFF PASS (32 passed; frozen and levels not applicable) with every own check
+passing, and `signoff run --release` on its database gave SIGNOFF PASS (runs/pass_15.rst).
+It carries 816 spare cells in its base layers for metal-only changes (design plan, Spare cells), an
+abstract whose TopMetal1 supply straps are pins, and committed hand-off views under views/, which
+sign-off's rebuilt check found equal to the ones that the run built.
+pass_15 repeated pass_14, the run whose views and sign-off record it compared, to the byte in its
+final database.
+A metal-only change was rehearsed on that database (scripts/spare_eco/dry_run.sh, which
+`make spare-dry-run` runs on the checkout's final database): one spare flop and two spare gates
+connected, 10 nets routed with every other wire held, and sign-off's frozen check passed with no
+cell added, removed or moved, no other wire moved, and DRC and LVS passing (runs/spare_dry_run.rst).
+The clk_core insertion delay meets its 2.7 ns limit with 0.025 ns in hand (2.675 ns), less than the
+0.057 ns of pass_8; the cause is traced (runs/trials_11.rst) and the item stays open in
+signoff/pending (insertion-margin).
+Against release 1.1, setup at slow fell from +0.419 to +0.293 ns (the fanout chains from the
+spreader's seed registers, design plan, Open items) and the static IR drop rose from 0.27% to 0.32%;
+hold, clock-pin slew and current density improved.
 The tool fault of the ECO's router stands in signoff/pending under a 'tool:' reason, as in 1.1.
+The commits after cd2fdd9 change records, documents and probes, and one comment of flow/cts.tcl
+(a figure corrected), but nothing that the flow does.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
 ## Releases
@@ -51,36 +51,36 @@ The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL fre
 |---|---|---|---|---|
 | 1.0 | 1a1d80d (records 4b61657) | pass_5, `make signoff` in a clean clone | SIGNOFF FAIL, 28 passed: hold -0.064 ns at fast, 2 slew pins, insertion 2.717 ns | first full flow with the ECO stage |
 | 1.1 | 0f8caff (flow of f33c38a) | pass_9, `make signoff` in a clean clone of f33c38a, started again at 0f8caff | SIGNOFF PASS, 31 passed, every own check passing; `--release` PASS | ECO routes only the nets it changes, electrical round, scan chains ordered by clock leaf |
-| 1.2 | not yet made | pass_14 (035cf0a) is its candidate; its views and record are committed | pass_14: SIGNOFF FAIL (rebuilt only, against pass_11's views) | spare cells, clock gates left on their trunks, tree buffers copied in place of split levels, function-mode hold round on the final wires, abstract with TopMetal1 pins, committed views |
+| 1.2 | cd2fdd9 (flow of 035cf0a; views and record of pass_14) | pass_15, `make signoff` in a clean clone of cd2fdd9 | SIGNOFF PASS, 32 passed, every own check passing; `--release` PASS | spare cells, clock gates left on their trunks, tree buffers copied in place of split levels, function-mode hold round on the final wires, abstract with TopMetal1 pins, committed views |
 
 Releases are named by commit; a tag may stand beside a commit but is not the record.
 
 ## Targets
 
-The figures of the last run, pass_14 (`make signoff` of commit 035cf0a):
+The figures of release 1.2, run pass_15 (`make signoff` in a clean clone of commit cd2fdd9):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.293 ns | pass_14 (sign-off) |
-| hold at slow, typical and fast, both modes | 0 or more | +0.044 ns (function, fast), +0.051 ns (shift, fast) | pass_14 (sign-off) |
-| clk_ring and clk_scan setup | 0 or more | met | pass_14 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 58.2 fF of 64 at an SRAM output at slow | pass_14 (sign-off) |
-| clock-pin slew at typical | 150 ps | 56.1 ps at most | pass_14 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.293 ns | pass_15 (sign-off) |
+| hold at slow, typical and fast, both modes | 0 or more | +0.044 ns (function, fast), +0.051 ns (shift, fast) | pass_15 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_15 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 58.2 fF of 64 at an SRAM output at slow | pass_15 (sign-off) |
+| clock-pin slew at typical | 150 ps | 56.1 ps at most | pass_15 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_14 (sign-off) |
-| planned size | about 31,000 placed cells | 62,938 cells after routing, 816 spares among them, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_14 (sign-off) |
-| utilization | 53% at the start | 56.8% after routing | pass_14 (sign-off) |
-| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_14 |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_14 (sign-off) |
-| clk_core insertion delay | 2.7 ns at most | 2.675 ns at slow (mean 2.255 ns, skew 0.686 ns), 1.294 ns at fast | pass_14, make clock-tree |
-| macros ahead of the registers | about 0.4 ns | 0.335 ns on average at slow | pass_14, make clock-tree |
-| static IR drop | 3% a rail | 0.32% (3.86 mV) on the workload's power | pass_14 (sign-off) |
-| DC current density of the grid | the kit's limits | 0.420 of the limit at most | pass_14, make current-density |
-| power on the sustained workload | | 69.4 mW | pass_14 (sign-off) |
-| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_14, make scan-shift |
-| no control output unknown after reset | none | RTL and final netlist pass | pass_14, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_14, make sky130-compare |
-| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_14, make sky130-counts |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_15 (sign-off) |
+| planned size | about 31,000 placed cells | 62,938 cells after routing, 816 spares among them, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_15 (sign-off) |
+| utilization | 53% at the start | 56.8% after routing | pass_15 (sign-off) |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_15 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_15 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | 2.675 ns at slow (mean 2.255 ns, skew 0.686 ns), 1.294 ns at fast | pass_15, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.335 ns on average at slow | pass_15, make clock-tree |
+| static IR drop | 3% a rail | 0.32% (3.86 mV) on the workload's power | pass_15 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.420 of the limit at most | pass_15, make current-density |
+| power on the sustained workload | | 69.4 mW | pass_15 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_15, make scan-shift |
+| no control output unknown after reset | none | RTL and final netlist pass | pass_15, make reset-state |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_15, make sky130-compare |
+| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_15, make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
 
@@ -124,7 +124,7 @@ targets (`make check-floorplan`) and `signoff run --early` on the placed databas
 `make signoff` rebuilds the design from a clean checkout to GDS (`make finish`, results in
 build/ihp), synthesizes the sky130 reference, runs the whole sign-off and then the project's own
 checks, and passes only on SIGNOFF PASS with every own check passing.
-It takes about two and a half hours on eight threads (pass_12, in a clean clone: 1 h 45 min to the end of the ECO stage, then about an hour for sign-off and the own checks).
+It takes about two and a quarter hours on eight threads (pass_15, in a clean clone: 1 h 23 min to the end of the ECO stage, then 50 min for the sky130 reference, sign-off and the own checks).
 The own checks are also targets of their own:
 
 | Target | Check |
