@@ -619,6 +619,10 @@ of them in pass_11, +0.370 ns at slow; in pass_14 and pass_15 the worst setup pa
 slow, runs from seed_user[1] through seven of them, with up to 1.0 ns of slew, into the spreader's
 state memory); rebuilding them as balanced trees was not tried.
 
+The static IR drop rose from 0.27% in pass_9 to 0.32% in pass_15 (3% allowed): the worst point lies
+in the macro channel at y = 1,126 um among 16 clock buffers within 120 x 60 um, six of them the
+macros' own clock buffers beside their taps; spreading them was not tried.
+
 The abstract carries no antenna figures, and 51 of the 63 input ports reach cell inputs with no
 antenna diode (pass_14): the integration notes (Abstract) ask the chip top for a diode beside each
 wire that it brings to an input pin.

@@ -68,6 +68,20 @@ sky130-compare     PASS, equal over 39,131 core and 13,581 ring cycles of the wo
 The insertion delay at slow meets the 2.7 ns limit with 0.025 ns in hand; pass_8's 2.643 ns is not
 regained (trials_11.rst traces the latest register; signoff/pending, insertion-margin).
 
+Against release 1.1
+--------------------
+
+Setup at slow (+0.293 ns against +0.419) and the static IR drop (0.32% against 0.27%) did not keep
+pass_9's figures; both are listed in signoff/pending (setup-margin, ir-margin).
+Both worst setup paths run from ``u_spreader/seed_user[*]`` through the fanout chains of placement's
+repair (design plan, Open items).
+For the drop, sign-off's ``ir/VDD.voltage.csv`` of both runs was read by a one-off Python script
+(not kept): the worst point of pass_15 is at (1,172.9, 1,126.4) um in the macro channel, with 16
+clock buffers within 60 um in x and 30 um in y (clkbuf_3_6_0, 3_7_0, 4_15_0 and 6_61_0 of the
+register tree, leaf_129, 130 and 137, three dummy loads and six of the macros' own clock buffers,
+clkbuf_early_macro_0 to 4 and 7); pass_9's worst point lies in the same channel at (1,094.2,
+1,134.0) um, with 10 clock buffers in the same window.
+
 Release 1.2
 -----------
 

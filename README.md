@@ -38,8 +38,9 @@ The clk_core insertion delay meets its 2.7 ns limit with 0.025 ns in hand (2.675
 0.057 ns of pass_8; the cause is traced (runs/trials_11.rst) and the item stays open in
 signoff/pending (insertion-margin).
 Against release 1.1, setup at slow fell from +0.419 to +0.293 ns (the fanout chains from the
-spreader's seed registers, design plan, Open items) and the static IR drop rose from 0.27% to 0.32%;
-hold, clock-pin slew and current density improved.
+spreader's seed registers, design plan, Open items) and the static IR drop rose from 0.27% to 0.32%
+(clock buffers crowded in one macro channel); both stand in signoff/pending (setup-margin,
+ir-margin), and hold, clock-pin slew and current density improved.
 The tool fault of the ECO's router stands in signoff/pending under a 'tool:' reason, as in 1.1.
 The commits after cd2fdd9 change records, documents and probes, and one comment of flow/cts.tcl
 (a figure corrected), but nothing that the flow does.
