@@ -9,6 +9,7 @@ include scripts/phys.mk
 include scripts/compare.mk
 include scripts/rc.mk
 include tests/formal/formal.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/fwdmod.toml
 PYTHON ?= python3

@@ -160,7 +160,8 @@ Address          Name     Access Content
 ================ ======== ====== ================================================================
 0x0000           CTRL     rw     bit 0 run, read at each epoch strobe
 0x0001           STATUS   r/w1c  bit 0 running (read only), 1 epoch_cut, 2 epoch_ignored,
-                                 3 bin_conflict, 4 fifo_stall
+                                 3 bin_conflict, 4 fifo_stall, 5 out_saturated (release 1.3
+                                 and later; reads 0 in parts built from release 1.2)
 0x0002           ACTIVE   rw     bit u: user u active; a bit is set only if both words of the
                                  user have been written since core reset, else it stays 0
 0x0003           LOADED   r      bits 31:0 state word written, bits 63:32 frequency word written
@@ -179,6 +180,53 @@ While the bank runs, writes are held until the next frame boundary, and state an
 words are applied at their slot in that frame (design plan, Configuration while running).
 Reads of registers are immediate.
 Reads of WORD and COEF and writes of COEF while running complete with refused.
+
+Output saturation flag
+----------------------
+
+``out_saturated`` (STATUS bit 5) is added in release 1.3 as a metal-only change on the base layers
+of release 1.2 (integration notes, Releases).
+Parts built from release 1.2 on either kit read the bit as 0 and ignore a write to it.
+
+The lanes' sum of an output sample is rounded and then saturated to 16 bits (design plan, Synthesis
+filter).
+A sample is clamped when its rounded sum lies outside -32768 to +32767, so that ``out_i`` or
+``out_q`` is forced to the nearest limit.
+A sample whose rounded sum equals a limit is not clamped.
+
+``out_saturated`` is set by every output sample (``out_valid`` high) whose I or Q half, or both, was
+clamped.
+Its timing in clk_core cycles is as follows, with cycle *n* the cycle in which ``out_valid`` presents
+the clamped sample:
+
+============================== ====================================================================
+Cycle                          Event
+============================== ====================================================================
+*n*                            ``out_valid`` high with the clamped sample; the event counts in this
+                               cycle (a flag loaded with ``out_i`` and ``out_q``)
+edge at the end of *n*         ``out_saturated`` set
+*n* + 1 and later              a STATUS read returns bit 5 = 1 if the core takes the read request
+                               at the edge that ends cycle *n* or later; a read taken at an
+                               earlier edge returns the old value
+============================== ====================================================================
+
+The core takes a ring request at one clk_core edge, and the read data are those of the cycle that
+follows that edge.
+Writing 1 to bit 5 clears the flag at the edge at which the write is applied, and an event in the
+cycle of that write wins, so the flag stays set.
+A write with bit 5 at 0 leaves it.
+Core reset clears it, and ring reset alone leaves it.
+
+While the bank runs, a STATUS write is held and applied in the cycle in which a frame starts (see
+Registers).
+A clamped sample and a clearing write can therefore meet only where ``out_valid`` falls in the
+frame-start cycle.
+In the running bank that is one sample position in each frame: the last but one of the 16 samples
+that the frame computes (tap group 14, whose ``out_valid`` comes exactly 96 cycles after the
+previous frame start).
+At every other position the write and the event fall in different cycles and both take effect in
+order.
+While the bank is stopped, no sample is put out, so a write and an event never meet.
 
 Where requests meet
 -------------------
@@ -205,6 +253,7 @@ strobe within two cycles of another         ignored, ``epoch_ignored``
 epochs closer than a frame, otherwise       each handled as off grid
 epoch during core reset                     not seen
 epoch just after core reset                 no effect, since the run bit is 0
+clamped sample and STATUS clear of bit 5    event wins, ``out_saturated`` stays set (release 1.3)
 two lanes on one history bank               cannot happen: lane l reads bank (F - l) mod 4
 read and write of one two-port address      cannot happen; the wrapper asserts against it
 =========================================== =========================================================
