@@ -26,3 +26,6 @@ eco-synth: eco-src
 $(ECO_SYNTH): $(ECO_RTL) $(FLOW_CONFIG) $(wildcard constraints/*.sdc)
 	rm -rf $(ECO_SYNTH_WORK)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_SYNTH_WORK) RTL_FILES="$(ECO_RTL)" synth
+
+# sky130 reference of the change and the comparisons
+include $(wildcard eco/compare.mk)
