@@ -14,7 +14,7 @@ include eco/eco.mk
 SIGNOFF_CONFIG = signoff/fwdmod.toml
 PYTHON ?= python3
 
-.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 signoff spare-dry-run clean
+.PHONY: test model-test cases lanes-check bench eco-ci ci ci-flow early sky130 signoff spare-dry-run clean
 
 # the test command of the project
 test: model-test cases lanes-check bench
@@ -39,8 +39,12 @@ lanes-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# lock, design and bench of the release 1.3 change, in its patched copy
+eco-ci: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_ci
+
 # continuous integration: tests, then the flow through global placement and its checks
-ci: test ci-flow
+ci: test eco-ci ci-flow
 
 ci-flow: place check-placed check-floorplan early
 
@@ -56,7 +60,8 @@ sky130:
 	yosys -c flow/sky130/synth.tcl
 
 # the whole sign-off: the flow to GDS, the sky130 reference, the command, then the project's own checks, each run
-# whatever the others gave; only SIGNOFF PASS with every own check passing is a pass
+# whatever the others gave, and then the same for the release 1.3 change on that database; only SIGNOFF PASS with
+# every own check passing, for both, is a pass
 SIGNOFF_OUT = build/signoff/fwdmod
 OWN_CHECKS = scan-shift reset-state clock-tree utilization current-density sky130-counts sky130-compare
 
@@ -68,7 +73,9 @@ signoff: eco sky130
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	verdict=$$(grep -o 'SIGNOFF [A-Z]*' build/signoff/fwdmod.log | tail -1); \
 	echo "signoff: $${verdict:-no verdict}; own checks failed:$${failed:- none}"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
+	change=passed; $(MAKE) --no-print-directory eco-signoff || change=failed; \
+	echo "signoff: release 1.2 base $${verdict:-no verdict}, own checks failed:$${failed:- none}; release 1.3 change $$change"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ] && [ "$$change" = passed ]
 
 clean:
 	rm -rf build/*

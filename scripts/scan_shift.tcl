@@ -53,7 +53,33 @@ proc tied_low {inst pin} {
   set drivers [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [[[$iterm getInst] getMaster] getName] : [continue]}}]
   expr {$drivers eq "sg13g2_tielo"}
 }
+# a plain flop is on a chain when a mux2 in front of its D pin selects its A1 input by scan enable, as a flop
+# that a metal-only change takes from the spares is stitched
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc scan_mux {inst} {
+  set d [$inst findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL"} { return "" }
+  set driver [[$d getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set mux [$driver getInst]
+  if {![string match sg13g2_mux2_* [[$mux getMaster] getName]] || [llength [[$d getNet] getITerms]] != 2} { return "" }
+  if {![from_scan_enable [[$mux findITerm S] getNet]]} { return "" }
+  return $mux
+}
+
 set scan_flops {}
+set muxed_flops {}
 set plain_flops {}
 set spare_flops 0
 foreach cell [all_registers -cells -edge_triggered] {
@@ -61,13 +87,16 @@ foreach cell [all_registers -cells -edge_triggered] {
   if {[[$inst getMaster] isBlock]} continue
   if {[dict get $kinds [[$inst getMaster] getName]] eq "scan"} {
     dict set scan_flops [$inst getName] 1
+  } elseif {[scan_mux $inst] ne ""} {
+    dict set scan_flops [$inst getName] 1
+    dict set muxed_flops [[scan_mux $inst] getName] [$inst getName]
   } elseif {[regexp {^spare_\d+_\d+_flop\d+$} [$inst getName]] && [tied_low $inst CLK] && [tied_low $inst RESET_B]} {
     incr spare_flops
   } else {
     lappend plain_flops [$inst getName]
   }
 }
-utl::report "[dict size $scan_flops] scan flops, [llength $plain_flops] flops without scan, $spare_flops spare flops with clock and reset tied low"
+utl::report "[dict size $scan_flops] scan flops ([dict size $muxed_flops] of them through a scan mux), [llength $plain_flops] flops without scan, $spare_flops spare flops with clock and reset tied low"
 if {[dict size $scan_flops] == 0} {
   fail "no scan flops in $::env(NETLIST)"
 }
@@ -80,7 +109,7 @@ if {[llength $plain_flops]} {
 # so is the gate that passes each chain to its scan_out while scan_en is high.
 # every other load, and every output port but scan_out, is functional and ends the search
 proc successors {net polarity} {
-  global kinds
+  global kinds muxed_flops
   set found {}
   set pending [list $net $polarity 0]
   while {[llength $pending]} {
@@ -97,6 +126,10 @@ proc successors {net polarity} {
       if {$kind eq "scan"} {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend found [list flop [$inst getName] $polarity $depth]
+        }
+      } elseif {[dict exists $muxed_flops [$inst getName]]} {
+        if {[[$iterm getMTerm] getName] eq "A1"} {
+          lappend found [list flop [dict get $muxed_flops [$inst getName]] $polarity $depth]
         }
       } elseif {$kind eq "buffer" || $kind eq "inverter" || [string match scan_out_gate_* [$inst getName]]} {
         foreach output [$inst getITerms] {

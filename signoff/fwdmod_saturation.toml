@@ -58,3 +58,47 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through a two-flop reset_sync in each domain"
+
+# metal-only change on release 1.2's final database
+[frozen]
+start = "build/ihp/results/ihp-sg13g2/fwdmod/eco/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.3 connects spare cells of release 1.2 in the metal and via layers alone, so the base layers, pins and outline stay as in release 1.2"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the nets whose pins the change moves (eco/connect.tcl), tie nets of the spares among them
+[[goal]]
+figure = "nets_rerouted"
+max = 47
+
+# hand-off views of release 1.3, committed under eco/views from the release run's database (make eco-handoff-update)
+[[rebuilt]]
+committed = "eco/views/fwdmod.lef"
+built = "build/eco/views/fwdmod.lef"
+
+[[rebuilt]]
+committed = "eco/views/fwdmod.*.lib"
+built = "build/eco/views/fwdmod.*.lib"
+
+[[rebuilt]]
+committed = "eco/views/fwdmod.pins.csv"
+built = "build/eco/views/fwdmod.pins.csv"
+
+[[rebuilt]]
+committed = "eco/views/fwdmod.spares.csv"
+built = "build/eco/views/fwdmod.spares.csv"

@@ -29,11 +29,39 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# clock nets that were routed with the tree's double-spacing rule, when listed beside the changed nets
+set spaced {}
+if {[file readable $work/clock_rule_nets.txt]} {
+  set channel [open $work/clock_rule_nets.txt]
+  foreach line [split [string trim [read $channel]] "\n"] { dict set spaced [lindex $line 0] [lindex $line 1] }
+  close $channel
+}
+
+# pins of the changed nets, near which no spacing blockage is placed so that every pin keeps its access
+set pin_boxes {}
+dict for {name -} $changed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+  }
+}
+proc near_pin {x0 y0 x1 y1} {
+  global pin_boxes
+  foreach box $pin_boxes {
+    lassign $box a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { return 1 }
+  }
+  return 0
+}
+
 # held nets
 # the router moves neighbours and clock trunks whatever their wire type or dont_touch, so every net outside the
 # changed set becomes a special net whose shapes are special wires, which the router reads as fixed
+# a spaced clock wire also gets a blockage one default spacing wider on each side, so that new wires keep the
+# rule's double spacing from it
 set held 0
 set shapes 0
+set blockages 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
   set wire [$net getWire]
@@ -51,7 +79,17 @@ foreach net [$block getNets] {
           lassign [$shape getViaXY] x y
           odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          set layer [$shape getTechLayer]
+          odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          if {[dict exists $spaced [$net getName]] && [$layer getType] eq "ROUTING"} {
+            set gap [$layer getSpacing]
+            set box [list [expr {[$shape xMin] - $gap}] [expr {[$shape yMin] - $gap}] [expr {[$shape xMax] + $gap}] \
+              [expr {[$shape yMax] + $gap}]]
+            if {![near_pin {*}$box]} {
+              odb::dbObstruction_create $block $layer {*}$box
+              incr blockages
+            }
+          }
         }
         incr shapes
       }
@@ -68,7 +106,8 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "route: $held nets held as special wires ($shapes shapes), [dict size $changed] nets to route"
+puts "route: $held nets held as special wires ($shapes shapes), [dict size $spaced] spaced clock nets with $blockages\
+  spacing blockages, [dict size $changed] nets to route"
 
 # route of the changed nets
 set ::env(MIN_ROUTING_LAYER) Metal2

@@ -37,6 +37,14 @@ proc wire_steps {net} {
         # the decoder's getRect has no Tcl form, so the patch is read from the stored operands
         lappend steps [concat rect [lmap k {0 1 2 3} {$wire getData [expr {$id + $k}]}]]
       } \
+      $odb::dbWireDecoder_RULE {
+        # a non-default rule belongs to the path or junction before it
+        set rule [$decoder getRule]
+        set last [lsearch -all -regexp -index 0 $steps {^(path|junction)$}]
+        if {![llength $last]} { error "wire_steps: [$net getName] has a rule before any path" }
+        set last [lindex $last end]
+        lset steps $last [concat [lindex $steps $last] [[$rule getNonDefaultRule] getName]]
+      } \
       $odb::dbWireDecoder_ITERM {
         set iterm [$decoder getITerm]
         lappend steps [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
@@ -49,6 +57,32 @@ proc wire_steps {net} {
       }
   }
   return $steps
+}
+
+proc layer_rule {block name layer} {
+  set rule [$block findNonDefaultRule $name]
+  if {$rule eq "NULL"} { error "build_wire: no non-default rule $name" }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} { error "build_wire: rule $name has no layer [$layer getName]" }
+  return $layer_rule
+}
+
+# routing layer at a junction: that of the last path before the step it branches from, or the upper layer of a
+# via there
+proc junction_layer {steps index tech} {
+  set layer NULL
+  for {set k 0} {$k <= $index} {incr k} {
+    set step [lindex $steps $k]
+    switch [lindex $step 0] {
+      path { set layer [$tech findLayer [lindex $step 1]] }
+      junction { set layer [junction_layer $steps [lindex $step 1] $tech] }
+      tech_via {
+        set via [$tech findVia [lindex $step 1]]
+        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+    }
+  }
+  return $layer
 }
 
 proc build_wire {net steps} {
@@ -66,10 +100,20 @@ proc build_wire {net steps} {
       path {
         set layer [$tech findLayer [lindex $args 0]]
         if {$layer eq "NULL"} { error "build_wire: no layer [lindex $args 0]" }
-        $encoder newPath $layer [lindex $args 1]
+        set current $layer
+        if {[llength $args] > 2} {
+          $encoder newPath $layer [lindex $args 1] [layer_rule $block [lindex $args 2] $layer]
+        } else {
+          $encoder newPath $layer [lindex $args 1]
+        }
       }
       junction {
-        $encoder newPath [dict get $junctions [lindex $args 0]] [lindex $args 1]
+        if {[llength $args] > 2} {
+          $encoder newPath [dict get $junctions [lindex $args 0]] [lindex $args 1] \
+            [layer_rule $block [lindex $args 2] [junction_layer $steps [lindex $args 0] $tech]]
+        } else {
+          $encoder newPath [dict get $junctions [lindex $args 0]] [lindex $args 1]
+        }
       }
       point {
         dict set junctions $k [$encoder addPoint {*}$args]

@@ -1,0 +1,1 @@
+c63e2baa93b473e3dffe5ca754773038
