@@ -84,3 +84,73 @@ Second review
 |     |          | and the truncated frame stays in history  | start does; out_valid stays low until the |                                  |
 |     |          | for 24 output frames.                     | restart's first sample.                   |                                  |
 +-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+
+Release 1.3 review
+------------------
+
+STATUS bit 5 (``out_saturated``) is added as a metal-only change on the routed release 1.2
+database (interface, Output saturation flag).
+The plan of the change was read against the release 1.2 records before the netlist work (C1 to
+C5), and the specification, the RTL patch, the planned nets and spares, the set path's timing, reset,
+scan, equivalence and the sky130 comparison were then reviewed in the same way (C6 to C10).
+Five release 1.2 items are carried as open items of the plan rather than fixed by the change: the
+insertion-delay margin, the seed fanout chains, the spare reach, the abstract's antenna figures and the
+missing density fill.
+
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| ID  | Severity | Failing case                              | Fix                                       | Covered by                       |
++=====+==========+===========================================+===========================================+==================================+
+| C1  | high     | Core reset branches and clock leaves      | Each net that the change joins keeps at   | fanout count and electrical      |
+|     |          | already drive 8 loads (for example        | most 8 loads: the change picks leaves and | check of the connected database  |
+|     |          | u_synth_filter/u_lane0/fanout4405), so    | reset and scan-enable branches with room, | (eco/connect.tcl); sign-off's    |
+|     |          | one more pin breaks Liberty's fanout      | and fails on any joined net over 8.       | electrical check                 |
+|     |          | limit of 8.                               |                                           |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C2  | high     | A spare flop is not a scan flop, so a     | A spare mux2 in front of each new flop    | make eco-scan-shift (chains      |
+|     |          | stuck-at fault on its D net passes        | (A0 functional, A1 the previous link of a | traced through the mux)          |
+|     |          | production test.                          | chain on the same leaf, S scan enable),   |                                  |
+|     |          |                                           | stitched into that chain in metal.        |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C3  | high     | With bit 5 in the patched RTL only, 1.3   | The sky130 reference of 1.3 is the        | make eco-sky130-counts,          |
+|     |          | and the 1.2 parts in the field answer a   | patched RTL synthesized for sky130, and   | make eco-sky130-compare          |
+|     |          | STATUS read differently while a plain     | 1.3 is also compared with the 1.2 sky130  |                                  |
+|     |          | comparison passes.                        | netlist, listing STATUS bit 5 as the one  |                                  |
+|     |          |                                           | expected difference of the ring replies.  |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C4  | medium   | The frame-boundary hold on STATUS writes  | The interface gives the one sample        | test=saturation                  |
+|     |          | can make clear against event unreachable, | position per frame at which a held clear  |                                  |
+|     |          | and a mutant that lets the clear win then | and a clamped sample meet (tap group 14,  |                                  |
+|     |          | survives.                                 | presented in the frame-start cycle), and  |                                  |
+|     |          |                                           | the bench makes them meet there.          |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C5  | high     | The nearest clk_core leaf beside          | The flops are clocked only from leaves    | sign-off's equivalence check and |
+|     |          | u_cfg_regs may be a gate's, which clocks  | that reach clk_core through buffers alone | test=saturation on the patched   |
+|     |          | the flop only on that gate's enable, so   | (eco/connect.tcl).                        | RTL                              |
+|     |          | every clamp is lost.                      |                                           |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C6  | medium   | No case clamps a sample (the five release | A case whose gains and taps drive the sum | test=saturation, and its trace   |
+|     |          | 1.2 cases have none), so a netlist with   | over and exactly onto both limits, on I   | in make eco-sky130-compare       |
+|     |          | the flag stuck at 0 passes the bench and  | alone, Q alone and both, with bench       |                                  |
+|     |          | the comparisons.                          | checks of every row of the interface's    |                                  |
+|     |          |                                           | timing table.                             |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C7  | medium   | The project's sky130 synthesis reads the  | The sky130 reference of 1.3 is            | make eco-sky130-counts           |
+|     |          | release 1.2 RTL, so its counts (6,523     | synthesized from the patched copy of the  |                                  |
+|     |          | flops) differ from the patched IHP        | sources; the integration notes say that   |                                  |
+|     |          | synthesis (6,525).                        | 1.3 parts and the 1.2 parts in the field  |                                  |
+|     |          |                                           | differ in STATUS bit 5.                   |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C8  | medium   | Software cannot tell a 1.2 part from a    | None in the registers: an identification  | integration notes, Releases      |
+|     |          | 1.3 part by its registers, since bit 5    | bit is outside this change. The           |                                  |
+|     |          | reads 0 on both until a sample clamps.    | integration notes tell software to take   |                                  |
+|     |          |                                           | the release from the part's marking.      |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C9  | low      | A repeater on the 1.2 mm flag net adds    | The repeater is needed (the flop alone    | sign-off's goals check           |
+|     |          | nets beyond the planned count, so the     | reaches its 0.3 pF limit on the wire      |                                  |
+|     |          | frozen goal on rerouted nets fails.       | estimate), and the goal is the count that |                                  |
+|     |          |                                           | the connection script plans.              |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
+| C10 | low      | The interface cited sections that do not  | References corrected, and the integration | reading of the documents         |
+|     |          | exist (integration notes, Releases;       | notes gain a Releases section.            |                                  |
+|     |          | design plan, Synthesis filter).           |                                           |                                  |
++-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+

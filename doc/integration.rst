@@ -250,6 +250,33 @@ The scan budgets are a quarter of the period of their clock.
 rst_core_n and rst_ring_n are bounded to one period of their own clock, and their release is
 timed by the synchronizers, not at the port.
 
+Releases
+--------
+
+========= ============================================================================================
+Release   Content
+========= ============================================================================================
+1.1       first signed-off layout (commit 0f8caff, run pass_9)
+1.2       spare cells in the base layers, committed views (commit cd2fdd9, run pass_15)
+1.3       STATUS bit 5 (``out_saturated``, interface, Output saturation flag), a metal-only change of
+          the 1.2 database built from its spare cells
+========= ============================================================================================
+
+Release 1.3 keeps every base layer of release 1.2: the same cells in the same places, the same pins
+and outline.
+Only the metal and via layers of the nets that the change connects differ, so the chip team takes again
+the GDS, the netlists and the parasitics of 1.3 and the four timing models, whose figures moved by
+less than a picosecond; the abstract and the pin table are those of 1.2, byte for byte.
+The views of 1.3 are committed under ``eco/views`` and are built by ``make eco-handoff`` from the
+database of the change, ``build/ihp/results/ihp-sg13g2/fwdmod/saturation/6_final.odb``.
+
+Parts built from release 1.2, on either kit, read STATUS bit 5 as 0, so the sky130 parts in production
+and 1.3 IHP parts answer a STATUS read differently once a sample has clamped.
+The sky130 reference netlist of 1.3 is the patched RTL synthesized for sky130, and the comparison of
+1.3 with the 1.2 sky130 netlist lists STATUS bit 5 as the one difference of the ring replies.
+No register tells the releases apart, because bit 5 reads 0 on both until a sample clamps, so software
+must take the release from the part's marking.
+
 Views
 -----
 

@@ -188,8 +188,8 @@ Output saturation flag
 of release 1.2 (integration notes, Releases).
 Parts built from release 1.2 on either kit read the bit as 0 and ignore a write to it.
 
-The lanes' sum of an output sample is rounded and then saturated to 16 bits (design plan, Synthesis
-filter).
+The lanes' sum of an output sample is rounded and then saturated to 16 bits (design plan, History and
+synthesis filter).
 A sample is clamped when its rounded sum lies outside -32768 to +32767, so that ``out_i`` or
 ``out_q`` is forced to the nearest limit.
 A sample whose rounded sum equals a limit is not clamped.

@@ -595,6 +595,68 @@ held, and the result is compared with the release by sign-off's frozen check, ke
 layers, pins, pin order and outline.
 The run records give the dry run of such a change on release 1.2.
 
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds STATUS bit 5, ``out_saturated`` (interface, Output saturation flag), in the metal
+and via layers of the release 1.2 database, from its spares.
+The RTL of the change is a patch (``eco/rtl.patch``) that ``make eco-src`` applies to a copy of the
+sources, so that ``make`` still rebuilds release 1.2 from the frozen RTL.
+It adds exactly two registers:
+
+=================================== ==================================================================
+Register                            Next state
+=================================== ==================================================================
+``u_synth_filter.ev_saturated``     ``last_pipe[4] & ~flush & (clamped_i | clamped_q)``, loaded at the
+                                    edge that loads ``out_i`` and ``out_q``
+``u_cfg_regs.saturated_q``          ``ev_saturated | (saturated_q & ~(local_write & select_status_q &
+                                    command_wdata_q[5]))``
+=================================== ==================================================================
+
+The clamp condition is registered beside the lane sum first, because the sum and its saturation take
+most of the cycle (the output registers keep +0.5 ns at slow) and u_cfg_regs is placed about 1.2 mm
+away.
+The read data join bit 5 after the select chain, ``reply_rdata[5] | (read_wait_q & command_read_q &
+select_status_q & saturated_q)``, since the selects are one-hot and that term needs no more than the
+command flags.
+
+The nets that the change needs were found in the release 1.2 netlist by simulating the cells of the
+output registers' input cones against the RTL's expressions (``scripts/probes/net_match.py``, 1,024
+vectors with sums at and around the limits) and by their place in the netlist; sign-off's equivalence
+check of the patched database against the patched RTL, synthesized for IHP, proves them.
+
+======================== ============================== ===============================================
+RTL signal               Net of release 1.2             How it was found
+======================== ============================== ===============================================
+~clamped_i               u_synth_filter/_1676_          equal over every vector
+~clamped_q               u_synth_filter/_0966_ and      their AND is equal over every vector
+                         u_synth_filter/_0970_
+last_pipe[4] & ~flush    u_synth_filter/_0270_          drives the D pin of out_valid
+~(local_write &          u_cfg_regs/_2404_              gates the clear of STATUS bits 1 to 4
+select_status_q)
+command_wdata_q[5]       coef_wdata[5]                  Q of u_cfg_regs/word_wdata[5]
+select_status_q,         the registers' Q nets          register names
+read_wait_q,
+command_read_q
+reply_rdata[5]           u_cfg_regs/reply_rdata[5]      drives the D pin of core_rdata[5]
+======================== ============================== ===============================================
+
+``eco/connect.tcl`` builds the change on the routed release 1.2 database, which must equal run
+pass_15's to the byte (``eco/base.md5``).
+Each group of gates comes from the nearest cluster that holds all of its cells free, with every signal
+pin reachable: a Via1 landing on a Metal2 track over the pin must clear the held Metal2 wires, and
+``eco/avoid_spares.txt`` lists five spares whose pins a trial route still could not reach.
+A new flop is clocked from a leaf of the clk_core register tree that reaches the port through buffers
+alone, is reset from a core-reset branch and gets a spare mux2 in front of it, whose A1 takes the Q of
+the chain link before a flop on the same leaf and whose select is a scan-enable branch; the new flop's Q
+then feeds the next link, so the chain grows by one.
+Every net that the change joins keeps at most 8 loads, and the connected database passes the
+electrical check on wires estimated from placement before it is routed.
+The changed nets are routed in a process of their own, with every other wire held as a special wire
+and the clock nets that the tree's rule spaced grown by one spacing as blockages; every changed net,
+the two clock leaves among them, carries the tree's double-spacing rule.
+Sign-off's frozen check compares the result with release 1.2.
+
 Open items
 ~~~~~~~~~~
 
@@ -629,6 +691,13 @@ wire that it brings to an input pin.
 
 The spare clusters keep out of the macro channels, so about 3,800 cells of the wrappers and the
 spreader's state update lie farther than 150 um from a cluster (up to 858 um in pass_11).
+Some clusters stand where no logic is within their reach (north-east above the macro column, the
+north-west corner).
+Release 1.3 found its cells 26 um (the flag's gates and flop, spare_1_11), 35 um (the read term,
+spare_2_4) and 150 um (the status flop, spare_2_3) from the centres of the pins that they join, and
+its repeater 283 um from the flag's flop (spare_2_12), since the nearer buffers' pins lie under held
+wires; a later base re-spin can take the reach and the free Metal2 over spare pins into the cluster
+grid.
 
 RTL freeze
 ----------

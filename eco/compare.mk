@@ -43,7 +43,8 @@ eco_base_seed = 3
 
 # netlist copy, bench and runs of one side
 # a copy changes only with the netlist's contents, so the bench is rebuilt only then
-# every side runs the patched bench from the patched copy, so that its cases are the ones read
+# every side runs the patched bench, which reads the cases beside its own source, so that the patched cases are
+# the ones read
 define eco_side
 $(ECO_COMPARE_DIR)/$(1)/netlist.v: compare-always $$(filter $(SKY130_DEFAULT_NETLIST) $(ECO_SKY130),$$(eco_$(1)_netlist))
 	@test -f $$(eco_$(1)_netlist) || { echo "FAIL: no netlist $$(eco_$(1)_netlist)"; exit 1; }
@@ -57,7 +58,7 @@ $(ECO_COMPARE_DIR)/$(1)/obj/bench: $(ECO_COMPARE_DIR)/$(1)/netlist.v $(ECO_BENCH
 	  || { tail -20 $(ECO_COMPARE_DIR)/$(1)/build.log; echo "FAIL: $(1) bench did not build"; exit 1; }
 
 $(ECO_COMPARE_DIR)/$(1)/%.log: $(ECO_COMPARE_DIR)/$(1)/obj/bench
-	(cd $(ECO_SRC) && exec timeout $(COMPARE_TIMEOUT) $(CURDIR)/$$< +test=$$* +trace +verilator+rand+reset+2 \
+	(exec timeout $(COMPARE_TIMEOUT) $(CURDIR)/$$< +test=$$* +trace +verilator+rand+reset+2 \
 	  +verilator+seed+$$(eco_$(1)_seed)) >$$@.run 2>&1 \
 	  || { tail -5 $$@.run; echo "FAIL: $(1) $$* run stopped"; exit 1; }
 	mv $$@.run $$@

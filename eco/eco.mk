@@ -92,22 +92,28 @@ eco-handoff-update: eco-handoff
 
 # sign-off of the change and the own checks on the patched database
 ECO_SIGNOFF_OUT = build/signoff/fwdmod_saturation
-ECO_OWN_CHECKS = eco-scan-shift eco-reset-state eco-clock-tree eco-utilization eco-current-density eco-sky130-counts \
-  eco-sky130-compare
+ECO_OWN_CHECKS = eco-scan-shift eco-reset-state eco-clock-tree eco-utilization eco-current-density eco-sky130-counts
+
+# the netlist comparisons take longest, so they run beside the other checks, with their output kept apart
+define eco_own_checks
+failed=""; \
+( $(MAKE) --no-print-directory eco-sky130-compare > $(ECO_WORK)/sky130_compare.log 2>&1; echo $$? > $(ECO_WORK)/sky130_compare.status ) & \
+for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+wait; cat $(ECO_WORK)/sky130_compare.log; \
+[ "$$(cat $(ECO_WORK)/sky130_compare.status 2>/dev/null)" = 0 ] || failed="$$failed eco-sky130-compare"
+endef
 
 eco-signoff: eco-src eco-synth eco-final
-	-$(MAKE) --no-print-directory eco-handoff
+	-$(MAKE) --no-print-directory -j4 eco-handoff
 	mkdir -p build/signoff
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee build/signoff/fwdmod_saturation.log
-	failed=""; \
-	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(eco_own_checks); \
 	verdict=$$(grep -o 'SIGNOFF [A-Z]*' build/signoff/fwdmod_saturation.log | tail -1); \
 	echo "eco signoff: $${verdict:-no verdict}; own checks failed:$${failed:- none}"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
 
 eco-checks:
-	failed=""; \
-	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(eco_own_checks); \
 	echo "eco own checks failed:$${failed:- none}"; [ -z "$$failed" ]
 
 ECO_NETSIM = $(ECO_WORK)/netsim

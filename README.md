@@ -118,13 +118,15 @@ The test command is
 
 which runs the model's self-test, checks that the committed cases are what the generator writes,
 checks that any LANES other than 4 stops elaboration, and runs `signoff` on the lock, the design,
-the bench, coverage and mutants. CI (`.ci/run`) then runs the flow through placement
+the bench, coverage and mutants. CI (`.ci/run`) also runs the lock, design and bench checks of the
+release 1.3 change in its patched copy (`make eco-ci`), and then the flow through placement
 (`make place`), the placed-design checks in both modes (`make check-placed`), the floorplan and scan
 targets (`make check-floorplan`) and `signoff run --early` on the placed database (`make early`).
 
 `make signoff` rebuilds the design from a clean checkout to GDS (`make finish`, results in
 build/ihp), synthesizes the sky130 reference, runs the whole sign-off and then the project's own
-checks, and passes only on SIGNOFF PASS with every own check passing.
+checks, then builds and signs off the release 1.3 change on that database (`make eco-signoff`), and
+passes only on SIGNOFF PASS with every own check passing, for both.
 It takes about two and a quarter hours on eight threads (pass_15, in a clean clone: 1 h 23 min to the end of the ECO stage, then 50 min for the sky130 reference, sign-off and the own checks).
 The own checks are also targets of their own:
 
@@ -151,6 +153,21 @@ only the nets that it changed, with antenna rounds, and keeps the other wires, t
 among them, bar a few that the router moves beside the changed nets.
 Each round extracts in an OpenROAD process of its own, since the detailed router misreads wires that
 the extractor has rewritten (DRT-1010); that tool fault is listed in signoff/pending.
+
+The release 1.3 change (design plan, Release 1.3 change) is built and judged by targets of its own,
+with the sign-off configuration signoff/fwdmod_saturation.toml:
+
+| Target | Result |
+|---|---|
+| `make eco-src` | the sources with the patches of eco/ applied, in build/eco/src |
+| `make eco-synth` | the patched RTL synthesized for IHP, which equivalence compares with the change |
+| `make eco-netlist` | the spares connected on release 1.2's final database (checked equal to pass_15's) and the changed nets routed with every other wire held (build/eco/netlist) |
+| `make eco-final` | the change's final database, GDS, netlist and parasitics (build/ihp/results/ihp-sg13g2/fwdmod/saturation) |
+| `make eco-signoff` | sign-off of the change, then its own checks |
+| `make eco-handoff`, `eco-handoff-update` | the views of release 1.3 (eco/views) |
+| `make eco-scan-shift`, `eco-reset-state`, `eco-clock-tree`, `eco-utilization`, `eco-current-density` | the own checks on the change's database |
+| `make eco-sky130-counts`, `eco-sky130-compare` | the counts against the sky130 synthesis of the patched RTL, and the comparisons with the 1.3 and the 1.2 sky130 netlists |
+| `make eco-compare-bad`, `eco-scan-shift-bad` | the 1.3-to-1.2 comparison and the scan-shift check on bad inputs, each of which must fail |
 
 Other targets:
 
