@@ -1,5 +1,5 @@
 .PHONY: eco-src eco-bench eco-synth eco-base eco-netlist eco-final eco-handoff eco-handoff-update eco-signoff eco-checks \
-  eco-scan-shift eco-reset-state eco-clock-tree eco-utilization eco-current-density eco-scan-shift-bad
+  eco-scan-shift eco-reset-state eco-clock-tree eco-utilization eco-current-density eco-scan-shift-bad eco-pictures
 
 # release 1.3: STATUS bit 5 (out_saturated) as a metal-only change on the routed release 1.2 database
 ECO_WORK = build/eco
@@ -136,6 +136,11 @@ eco-utilization:
 eco-current-density:
 	$(MAKE) --no-print-directory current-density FINAL_RESULTS=$(ECO_FINAL_RESULTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	  PHYS_WORK=$(ECO_PHYS)
+
+# pictures of the change's database, with its changed nets in blue
+eco-pictures:
+	$(MAKE) --no-print-directory pictures PICTURE_ODB=$(ECO_FINAL) PICTURE_DEF=$(ECO_FINAL_RESULTS)/6_final.def \
+	  PICTURE_MARK_NETS=$(ECO_NETLIST_WORK)/changed_nets.txt PHYS_WORK=$(ECO_PHYS)
 
 # sky130 reference of the change and the comparisons
 include $(wildcard eco/compare.mk)

@@ -51,6 +51,16 @@ trial_11a 53e6695      clock tree   +0.038     0          +0.050   --    not rou
 trial_11b 53e6695      global route --         --         --       --    not routed   --        --      --
 trial_11c 53e6695      global route -0.004     -0.007     -0.261   0     not routed   --        --      --
 pass_15   53e6695      sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
+sat_t1    53e6695 1.3  ECO route    --         --         --       --    21 (router)  --        --      --
+sat_t2    53e6695 1.3  ECO route    --         --         --       --    10 (router)  --        --      --
+sat_t3    53e6695 1.3  ECO route    --         --         --       --    43 (router)  --        --      --
+sat_t4    53e6695 1.3  ECO route    --         --         --       --    87 (router)  --        --      --
+sat_t5    53e6695 1.3  ECO route    --         --         --       --    7 (router)   --        --      --
+sat_t6    53e6695 1.3  ECO route    --         --         --       --    31 (router)  --        --      --
+sat_t7    53e6695 1.3  ECO route    --         --         --       --    55 (router)  --        --      --
+sat_t8    53e6695 1.3  ECO route    --         --         --       --    50 (router)  --        --      --
+sat_t9    53e6695 1.3  ECO route    --         --         --       --    0 (router)   --        --      --
+sat_1     53e6695 1.3  sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -97,6 +107,10 @@ loads to its siblings; trial_11b's stage logs were overwritten by trial_11c's, a
 trials_11.rst come from the analysis script.
 pass_15 is make signoff in a clean clone of cd2fdd9, release 1.2 (pass_15.rst with pass_15_paths.rst):
 SIGNOFF PASS with every own check passing, and its final database equal to pass_14's byte for byte.
+sat_t1    53e6695 1.3  sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
+equal to pass_15's, with every other wire held (trials_sat.rst; the count is the router's violations
+where the trial ended, and sat_t5 and sat_t6 give the best of their variants); sat_1 is sat_t9 built
+on and signed off with signoff/fwdmod_saturation.toml in the working build (sat_1.rst).
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -115,5 +129,6 @@ trial_10c and the insertion-delay trace), pass_10.rst, pass_11.rst with pass_11_
 spare_dry_run.rst (the metal-only rehearsal on pass_11), abstract_top.rst (the abstract in a
 small top), pass_12.rst, pass_13.rst, pass_14.rst with pass_14_paths.rst, trials_11.rst
 (trial_11a to trial_11c and the insertion-delay trace of pass_14), and pass_15.rst (release 1.2)
-with pass_15_paths.rst;
+with pass_15_paths.rst, trials_sat.rst (sat_t1 to sat_t9) and sat_1.rst (the release 1.3 change, with
+the pictures sat_1.png, its changed nets in cyan, and sat_1_route.png);
 the own checks' failing inputs are in checks.rst.

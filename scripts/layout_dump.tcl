@@ -38,4 +38,27 @@ foreach term [$block getBTerms] {
     puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
+# wires of the nets listed in LAYOUT_MARK_NETS, such as those of a metal-only change
+if {[info exists ::env(LAYOUT_MARK_NETS)] && $::env(LAYOUT_MARK_NETS) ne ""} {
+  set channel [open $::env(LAYOUT_MARK_NETS)]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "layout_dump: no net $name" }
+    if {[$net getWire] eq "NULL"} continue
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        puts $out "marked [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+  }
+  close $channel
+}
 close $out

@@ -61,6 +61,11 @@ for row in rows:
         x0, y0, x1, y1 = pixels(row)
         image[y0:y1 + 1, x0:x1 + 1] = (200, 0, 200)
 
+for row in rows:
+    if row[0] == "marked":
+        x0, y0, x1, y1 = pixels(row)
+        image[max(0, y0 - 1):y1 + 2, max(0, x0 - 1):x1 + 2] = (0, 200, 200)
+
 # north up
 image = image[::-1]
 raw = b"".join(b"\x00" + image[line].tobytes() for line in range(height))

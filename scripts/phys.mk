@@ -95,7 +95,8 @@ PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
 .PHONY: pictures
 pictures:
 	mkdir -p $(PHYS_WORK)/pictures
-	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_DUMP=$(PHYS_WORK)/pictures/layout.dump timeout 1200 openroad -no_splash -threads 2 -exit \
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_DUMP=$(PHYS_WORK)/pictures/layout.dump LAYOUT_MARK_NETS=$(PICTURE_MARK_NETS) \
+	  timeout 1200 openroad -no_splash -threads 2 -exit \
 	  scripts/layout_dump.tcl >$(PHYS_WORK)/pictures/dump.log 2>&1
 	$(PYTHON) scripts/layout_picture.py $(PHYS_WORK)/pictures/layout.dump $(PHYS_WORK)/pictures/layout.png
 	$(PYTHON) scripts/route_picture.py $(PHYS_WORK)/pictures/layout.dump $(PICTURE_DEF) $(PHYS_WORK)/pictures/route.png 5000

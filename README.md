@@ -46,6 +46,15 @@ The commits after cd2fdd9 change records, documents and probes, and one comment 
 (a figure corrected), but nothing that the flow does.
 The RTL is frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
 
+Release 1.3 adds STATUS bit 5, `out_saturated` (interface, Output saturation flag), as a metal-only
+change on release 1.2's database, built from its spares by a patch and a script in eco/ (design plan,
+Release 1.3 change).
+In run sat_1, on a database equal to pass_15's, the change passed every check of its sign-off
+configuration signoff/fwdmod_saturation.toml (rebuilt and record after their files were written) and
+every own check: no cell added, removed, resized or moved, 47 nets routed and no other wire moved,
+insertion delay 2.676 ns, the change's worst path +0.504 ns at slow, and every other figure that of
+release 1.2 (runs/sat_1.rst).
+
 ## Releases
 
 | Release | Commit | Run | Verdict | What changed |
