@@ -123,10 +123,10 @@ missing density fill.
 |     |          | survives.                                 | presented in the frame-start cycle), and  |                                  |
 |     |          |                                           | the bench makes them meet there.          |                                  |
 +-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
-| C5  | high     | The nearest clk_core leaf beside          | The flops are clocked only from leaves    | sign-off's equivalence check and |
-|     |          | u_cfg_regs may be a gate's, which clocks  | that reach clk_core through buffers alone | test=saturation on the patched   |
-|     |          | the flop only on that gate's enable, so   | (eco/connect.tcl).                        | RTL                              |
-|     |          | every clamp is lost.                      |                                           |                                  |
+| C5  | high     | The nearest clk_core leaf beside          | The flops are clocked only from leaves    | sign-off's equivalence check     |
+|     |          | u_cfg_regs may be a gate's, which clocks  | that reach clk_core through buffers alone | and test=saturation on the 1.3   |
+|     |          | the flop only on that gate's enable, so   | (eco/connect.tcl).                        | netlist (make                    |
+|     |          | every clamp is lost.                      |                                           | eco-sky130-compare)              |
 +-----+----------+-------------------------------------------+-------------------------------------------+----------------------------------+
 | C6  | medium   | No case clamps a sample (the five release | A case whose gains and taps drive the sum | test=saturation, and its trace   |
 |     |          | 1.2 cases have none), so a netlist with   | over and exactly onto both limits, on I   | in make eco-sky130-compare       |
