@@ -56,6 +56,10 @@ fwdmod_saturation into ``runs/signoff.csv``.
     PASS  lvs          13 of 13 items passed, 658 s
     PASS  slack        42 of 42 items passed, 98 s
 
+``signoff run signoff/fwdmod_saturation.toml --release`` on the same database, with the views and
+record committed, then gave ``SIGNOFF PASS fwdmod_saturation: 32 passed; not applicable: levels,
+faults``.
+
 Frozen figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 47
 (goal at most 47).
 ``scripts/spare_eco/compare.tcl`` on the same pair: 180,295 cells in both, none added, removed,
@@ -122,6 +126,8 @@ antennas
 scan shift               8 chains, 1,035 shifts       8 chains, 1,035 shifts
 reset state              RTL and netlist pass         RTL and netlist pass
 sky130 counts            6,523 flops, 56 gates        6,525 flops, 56 gates (1.3 RTL)
+sky130 compare           workload equal               workload and saturation equal
+                                                      (1.3), STATUS bit 5 apart (1.2)
 ======================== ============================ ============================
 
 Own checks
@@ -135,6 +141,33 @@ Own checks
 - ``make eco-current-density``: 0.420 of the limit at most (a Metal1 cell pin at (1,220, 1,133) um).
 - ``make eco-sky130-counts``: 6,525 flops and 56 clock gates in the IHP and sky130 syntheses of the
   patched RTL.
+- ``make eco-sky130-compare`` on the 1.3 netlist of this run, at commit 7439c70:
+
+  ============================== ====================================================================
+  Comparison                     Result
+  ============================== ====================================================================
+  1.3 IHP and 1.3 sky130,        traces equal over 39,131 core and 13,581 ring cycles
+  workload
+  1.3 IHP and 1.3 sky130,        traces equal over 62,140 core and 21,552 ring cycles
+  test=saturation
+  1.3 IHP and 1.2 sky130,        traces equal, with no STATUS read in the run
+  workload
+  1.3 IHP and 1.2 sky130,        core trace equal over 62,140 cycles; ring trace equal but for 50 of
+  test=saturation                76 STATUS read replies, each differing only in bit 5 of byte 11
+  ============================== ====================================================================
+
+  ``make eco-compare-bad`` feeds the 1.3-to-1.2 comparison ten bad inputs (another bit flipped in
+  the core or ring trace, bit 5 in a CTRL reply or a write packet or set on the 1.2 side only, an
+  unparsed line, an empty, unfinished, stopped or missing trace), each of which fails, and two good
+  ones, which pass.
+
+Two earlier comparisons failed and were mended before the ones above.
+The first ran the benches inside the patched copy, where the bench, which reads its cases beside its
+own source since the change, found no commands ("no commands read from
+build/eco/src/tests/cases/workload/commands.hex"); the runs now start from the project root.
+The second found the 1.2 netlist's saturation trace apart from the 1.3 one from core line 52,318:
+the last part of test=saturation polled STATUS until bit 5 was set, so the 1.2 part, which never sets
+it, got more reads; the test now reads for all 80 frames whatever it gets (commit 7439c70).
 
 Open and not checked
 --------------------
