@@ -54,6 +54,11 @@ configuration signoff/fwdmod_saturation.toml (rebuilt and record after their fil
 every own check: no cell added, removed, resized or moved, 47 nets routed and no other wire moved,
 insertion delay 2.676 ns, the change's worst path +0.504 ns at slow, and every other figure that of
 release 1.2 (runs/sat_1.rst).
+`signoff run --release` on that database gave SIGNOFF PASS (32 passed), and the sky130 comparisons
+passed on the workload and the clamping case, with STATUS bit 5 the one difference from the 1.2
+sky130 netlist.
+Release 1.3 is not made yet: the release run, `make signoff` in a clean clone, has not been made at the
+current commit.
 
 ## Releases
 
