@@ -87,7 +87,8 @@ signoff-base:
 	echo "$$failed" > $(SIGNOFF_STATUS)/base
 
 signoff-change:
-	if $(MAKE) --no-print-directory eco-signoff; then echo passed; else echo failed; fi > $(SIGNOFF_STATUS)/change
+	if $(MAKE) --no-print-directory eco-signoff; then echo passed > $(SIGNOFF_STATUS)/change; \
+	else echo failed > $(SIGNOFF_STATUS)/change; fi
 
 clean:
 	rm -rf build/*

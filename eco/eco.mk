@@ -65,7 +65,8 @@ $(ECO_PATCHED): $(ECO_BASE) eco/base.md5 eco/connect.tcl eco/clock_rules.tcl eco
 	grep '^splice:' $(ECO_NETLIST_WORK)/splice.log
 
 # the patched database as the filled database of a flow variant of its own, so that the stock final report and
-# stream run on it unchanged
+# stream run on it unchanged; they run one after the other, since the stream reads the report's DEF and a parallel
+# make started both at once (release run of cff7d22: 6_final.def not found)
 ECO_VARIANT = saturation
 ECO_FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fwdmod/$(ECO_VARIANT)
 ECO_FINAL = $(ECO_FINAL_RESULTS)/6_final.odb
@@ -77,7 +78,8 @@ $(ECO_FINAL): $(ECO_PATCHED)
 	rm -rf $(ECO_FINAL_RESULTS) && mkdir -p $(ECO_FINAL_RESULTS)
 	cp $(ECO_PATCHED) $(ECO_FINAL_RESULTS)/6_1_fill.odb
 	cp $(ECO_BASE:.odb=.sdc) $(ECO_FINAL_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 # hand-off views of release 1.3, committed under eco/views from a release run's database
 ECO_VIEWS = $(ECO_WORK)/views
