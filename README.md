@@ -57,8 +57,11 @@ release 1.2 (runs/sat_1.rst).
 `signoff run --release` on that database gave SIGNOFF PASS (32 passed), and the sky130 comparisons
 passed on the workload and the clamping case, with STATUS bit 5 the one difference from the 1.2
 sky130 netlist.
-Release 1.3 is not made yet: the release run, `make signoff` in a clean clone, has not been made at the
-current commit.
+Release 1.3 is not made yet.
+Its first release run, pass_16 (`make signoff` in a clean clone of cff7d22), signed off the base as in
+pass_15 and rebuilt the change's database equal to sat_1's, but stopped in the change's stream, which
+its parallel make started too early (runs/pass_16.rst); the rule is mended and the release run has not
+been made again.
 
 ## Releases
 
