@@ -13,6 +13,7 @@ Release 1.2 base
     SIGNOFF PASS fwdmod: 32 passed; not applicable: frozen, levels
     signoff: SIGNOFF PASS; own checks failed: none
 
+``signoff run --release`` of fwdmod on the same database gave ``SIGNOFF PASS fwdmod: 32 passed``.
 The final database equals pass_15's to the byte (md5 c63e2baa), ``make views`` wrote the abstract,
 the four timing models, the pin table and the spare map equal to ``views/``, and the clock-tree check
 read 2.675 ns at slow and 1.294 ns at fast, as in pass_15.
