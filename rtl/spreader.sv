@@ -72,7 +72,7 @@ module spreader (
   logic        taken_q;
   logic        ring_access_q;
   logic        word_done_q;
-  logic [31:0] enable_seen_q;
+  logic [31:0] enable_word_q;
   logic        samp_valid_q;
   logic [14:0] samp_i_q;
   logic [14:0] samp_q_q;
@@ -96,6 +96,7 @@ module spreader (
   logic        match_state;
   logic        match_freq;
   logic        stopped_access;
+  logic        freq_written;
   logic        ring_data;
   logic        state_read;
   logic        freq_access;
@@ -403,16 +404,22 @@ module spreader (
   assign head_req = write_next | lead_in_q;
   assign head_user = head_user_q;
 
-  // enable as last used
+  // enable of the frequency word in force
+  // each frequency-word write loads its bit 14 into the user's copy in the cycle that writes the
+  // memory: at once while the bank is stopped, at the slot read ahead of the user's slot while it
+  // runs; ACTIVE can be set only once both words are written, so an active user's copy is the
+  // enable of its word
+  assign freq_written = (match_freq | (stopped_access & word_write)) & word_addr[5];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_seen_q <= '0;
-    end else if (slot_update_q & active_bit) begin
-      enable_seen_q[user_q] <= enable_q;
+      enable_word_q <= '0;
+    end else if (freq_written) begin
+      enable_word_q[word_addr[4:0]] <= word_wdata[14];
     end
   end
 
-  assign user_enabled = active & enable_seen_q;
+  assign user_enabled = active & enable_word_q;
 
   // underrun event
   always_ff @(posedge clk or negedge rst_n) begin
