@@ -8,3 +8,22 @@ if {[info commands ::repair_timing_helper_stock] eq ""} {
     ::repair_timing_helper_stock -setup {*}$args
   }
 }
+
+# complete route after each incremental one
+# the incremental route after repair_design left two edges over capacity (GRT-0116) where a complete route of
+# the same placement has none, so an incremental route may end congested and a complete route then decides
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {"-end_incremental" ni $args} {
+      return [::global_route_stock {*}$args]
+    }
+    ::global_route_stock {*}$args -allow_congestion
+    set index [lsearch -exact $args -congestion_report_file]
+    set report {}
+    if {$index >= 0} {
+      set report [lrange $args $index [expr {$index + 1}]]
+    }
+    ::global_route_stock {*}$::env(GLOBAL_ROUTE_ARGS) {*}$report
+  }
+}
