@@ -1445,6 +1445,219 @@ module fwdmod_tb;
     allow_stall = 1'b0;
     wait_core_up();
     check_reset_registers("registers after core reset", 4);
+
+    // full FIFO and the enable of the frequency word in force
+    fifo_prefill_stopped();
+    fifo_disabled_stopped();
+    fifo_activated_running();
+  endtask
+
+  // core reset between the full-FIFO cases, at a random phase of clk_core
+  task automatic fifo_case_reset();
+    #(random_fraction() * period_ns);
+    pulse_core_reset(RESET_MIN_NS);
+    sym_queue.delete();
+    allow_stall = 1'b0;
+    wait_core_up();
+  endtask
+
+  // prefill before the first start: words for the full FIFO of an active, enabled user wait
+  task automatic fifo_prefill_stopped();
+    longint strobe;
+    int take;
+    int taken;
+    int words;
+    logic [63:0] value;
+    int result;
+
+    load_user(3, frequency_word(24'h004000, 8'h03, 14'd1000, 3'd7, 1'b1), 29'h0abc_1234);
+    ring_write_checked("active write", ADDR_ACTIVE, 64'h8);
+    check_read("prefill: active user 3", ADDR_ACTIVE, 64'h8);
+
+    allow_stall = 1'b1;
+    take = sym_taken;
+    for (int i = 0; i < 20; i++) begin
+      sym_push(3, random32());
+    end
+    core_wait(2 * FRAME);
+    taken = sym_taken - take;
+    if (taken < 17 || taken > 18 || sym_ready !== 1'b0) begin
+      fail($sformatf("prefill while stopped: %0d of 20 words for active, enabled user 3 taken and sym_ready %b, expected 16 stored, the 17th (and at most one more) waiting and sym_ready low (interface, Symbol input)",
+                     taken, sym_ready));
+    end
+    check_read("prefill: no overflow of an enabled user", ADDR_OVERFLOW, 64'h0);
+    ring_read(ADDR_STATUS, value, result);
+    if (result != RESULT_DONE || value[STATUS_FIFO_STALL] !== 1'b1) begin
+      fail($sformatf("prefill: status %h (%s) with a word waiting, expected fifo_stall (bit 4) set (interface, Symbol input)", value, result_name(result)));
+    end
+
+    // the words not taken are withdrawn, so that the FIFO and the waiting words are all that user 3 sends
+    // a spreading factor of 1 then pops a word every 16 frames
+    // bit 14 of the state word is code_i bit 0, which leaves the enable as it is
+    sym_queue.delete();
+    ring_write_checked("spreading factor 1", ADDR_WORD + 16'd35, frequency_word(24'h004000, 8'h03, 14'd1000, 3'd0, 1'b1));
+    ring_write_checked("state word, bit 14 clear", ADDR_WORD + 16'd3, state_word(24'h000000, 29'h0abc_1234));
+    if (sym_taken != take + taken || sym_ready !== 1'b0) begin
+      fail($sformatf("prefill: sym_ready %b and %0d more words taken after a frequency-word write with enable 1 and a state-word write with bit 14 clear while stopped, expected low and none (interface, Symbol input; design plan, Memory word layouts)",
+                     sym_ready, sym_taken - take - taken));
+    end
+
+    // word k is sent in frames 16(k - 1) to 16k - 1, so the first underrun falls in frame 16 x words
+    words = (taken > 18) ? 18 : taken;
+    start_bank(strobe);
+    wait_core_cycle(model_t0 + 16 * (words - 16) * FRAME + 4);
+    if (sym_ready !== 1'b1) begin
+      fail($sformatf("sym_ready low after %0d pops of user 3, expected the %0d waiting words stored (interface, Symbol input)", words - 16, words - 16));
+    end
+    allow_stall = 1'b0;
+    wait_core_cycle(model_t0 + (16 * words - 2) * FRAME);
+    ring_read(ADDR_UNDERRUN, value, result);
+    if (result != RESULT_DONE || value !== 64'h0) begin
+      fail($sformatf("underrun register %h (%s) in frame %0d, before the %0d words taken for user 3 were sent, expected 0, so a word that waited was lost (interface, Symbol input; design plan, Spreader)",
+                     value, result_name(result), 16 * words - 2, words));
+    end
+    wait_core_cycle(model_t0 + (16 * words + 1) * FRAME);
+    ring_read(ADDR_UNDERRUN, value, result);
+    if (result != RESULT_DONE || value !== 64'h8) begin
+      fail($sformatf("underrun register %h (%s) in frame %0d, after the %0d words taken for user 3 were sent, expected 8 (design plan, Spreader: underrun)",
+                     value, result_name(result), 16 * words + 1, words));
+    end
+    check_read("prefill: no overflow after the refill", ADDR_OVERFLOW, 64'h0);
+    fifo_case_reset();
+  endtask
+
+  // a user disabled while stopped discards the words for its full FIFO and never holds the bus
+  task automatic fifo_disabled_stopped();
+    longint strobe;
+    int take;
+    int low;
+    logic [63:0] value;
+    int result;
+
+    load_user(7, frequency_word(24'h010000, 8'h01, 14'd1200, 3'd0, 1'b1), 29'h0135_7531);
+    ring_write_checked("active write", ADDR_ACTIVE, 64'h80);
+    start_bank(strobe);
+    ring_write_checked("stop bit", ADDR_CTRL, 64'h0);
+    epoch_at(model_t0 + 3 * FRAME - 3);
+    if (model_running) begin
+      fail("bench: the bank did not stop in the model");
+    end
+    core_wait(8);
+    ring_write_checked("disable while stopped", ADDR_WORD + 16'd39, frequency_word(24'h010000, 8'h01, 14'd1200, 3'd0, 1'b0));
+    ring_write_checked("state word, bit 14 set", ADDR_WORD + 16'd7, state_word(24'h000000, 29'h0135_7531));
+
+    allow_stall = 1'b1;
+    take = sym_taken;
+    low = 0;
+    for (int i = 0; i < 20; i++) begin
+      sym_push(7, random32());
+    end
+    repeat (2 * FRAME) begin
+      @(negedge clk_core);
+      if (sym_ready !== 1'b1) begin
+        low++;
+      end
+    end
+    if (sym_taken != take + 20 || low != 0) begin
+      fail($sformatf("user 7 disabled while stopped: %0d of 20 words taken and sym_ready low in %0d of %0d cycles, expected every word taken, those for the full FIFO discarded (interface, Symbol input)",
+                     sym_taken - take, low, 2 * FRAME));
+    end
+    check_read("overflow of a user disabled while stopped", ADDR_OVERFLOW, 64'h80);
+    ring_read(ADDR_STATUS, value, result);
+    if (result != RESULT_DONE || value[STATUS_FIFO_STALL] !== 1'b0) begin
+      fail($sformatf("status %h (%s) after words for the full FIFO of a disabled user, expected fifo_stall (bit 4) clear (interface, Symbol input)", value, result_name(result)));
+    end
+    fifo_case_reset();
+  endtask
+
+  // a user made active while running is judged by the frame in progress and its frequency word
+  task automatic fifo_activated_running();
+    longint strobe;
+    longint land;
+    reply_t reply;
+    int take;
+    int high;
+    logic [63:0] value;
+    int result;
+
+    load_user(0, frequency_word(24'h020000, 8'h02, 14'd1500, 3'd0, 1'b1), 29'h0246_8ace);
+    ring_write_checked("active write", ADDR_ACTIVE, 64'h1);
+    for (int i = 0; i < 16; i++) begin
+      sym_push(0, random32());
+    end
+    sym_drain();
+    start_bank(strobe);
+
+    // user 31 is loaded while running, so its frequency word is applied at its slot
+    load_user(31, frequency_word(24'h7f0000, 8'h04, 14'd900, 3'd0, 1'b1), 29'h1357_2468);
+    check_read("both words of users 0 and 31", ADDR_LOADED, 64'h8000_0001_8000_0001);
+    for (int i = 0; i < 16; i++) begin
+      sym_push(31, random32());
+    end
+    sym_drain();
+    core_wait(4);
+    check_read("sixteen words for inactive user 31", ADDR_OVERFLOW, 64'h0);
+
+    // enabled but still inactive: the next word is discarded
+    allow_stall = 1'b1;
+    take = sym_taken;
+    high = 0;
+    sym_push(31, random32());
+    repeat (FRAME) begin
+      @(negedge clk_core);
+      if (sym_ready === 1'b1) begin
+        high++;
+      end
+    end
+    if (sym_taken != take + 1 || high != FRAME) begin
+      fail($sformatf("inactive user 31 with enable 1: %0d word taken and sym_ready high in %0d of %0d cycles, expected the word for its full FIFO taken and discarded with sym_ready high (interface, Symbol input)",
+                     sym_taken - take, high, FRAME));
+    end
+    allow_stall = 1'b0;
+    check_read("overflow of inactive, enabled user 31", ADDR_OVERFLOW, 64'h8000_0000);
+    ring_write_checked("overflow clear", ADDR_OVERFLOW, 64'h8000_0000);
+
+    // the write starts early in a frame, so that it lands at the next frame start
+    wait_core_cycle(next_boundary(core_cycle) + 4);
+    ring_transfer(1'b0, ADDR_ACTIVE, 64'h8000_0001, reply);
+    land = next_boundary(reply.byte11_core_cycle + 12);
+    if (next_boundary(reply.byte11_core_cycle + 1) != land || core_cycle >= land + 6) begin
+      fail($sformatf("bench: ACTIVE write with byte 11 at core cycle %0d has no certain landing frame", reply.byte11_core_cycle));
+    end
+
+    allow_stall = 1'b1;
+    wait_core_cycle(land + 8);
+    take = sym_taken;
+    sym_push(31, random32());
+    high = 0;
+    wait_core_cycle(land + 14);
+    while (core_cycle < land + 88) begin
+      if (sym_ready !== 1'b0) begin
+        high++;
+      end
+      @(negedge clk_core);
+    end
+    if (sym_taken != take + 1 || high != 0) begin
+      fail($sformatf("user 31 active from the frame start at cycle %0d: %0d word taken and sym_ready high in %0d of %0d cycles before slot 31, expected the word taken and waiting with sym_ready low (interface, Symbol input: activity of the frame in progress)",
+                     land, sym_taken - take, high, 88 - 14));
+    end
+    check_read("no overflow of user 31 once active", ADDR_OVERFLOW, 64'h0);
+    ring_read(ADDR_STATUS, value, result);
+    if (result != RESULT_DONE || value[STATUS_FIFO_STALL] !== 1'b1) begin
+      fail($sformatf("status %h (%s) with a word waiting for user 31, expected fifo_stall (bit 4) set (interface, Symbol input)", value, result_name(result)));
+    end
+
+    // user 31 pops its first word in frame 15 after the landing
+    while (sym_ready !== 1'b1 && core_cycle < land + 17 * FRAME) begin
+      @(negedge clk_core);
+    end
+    if (sym_ready !== 1'b1) begin
+      fail("the word that waited for user 31 was not stored after its first pop (interface, Symbol input)");
+    end
+    allow_stall = 1'b0;
+    check_read("no overflow of user 31 after the pop", ADDR_OVERFLOW, 64'h0);
+    fifo_case_reset();
+    check_reset_registers("registers after core reset", 4);
   endtask
 
   // epoch strobes on and off the grid, close together, and around a core reset
