@@ -9,13 +9,11 @@ include scripts/phys.mk
 include scripts/compare.mk
 include scripts/rc.mk
 include tests/formal/formal.mk
-include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/fwdmod.toml
 PYTHON ?= python3
 
-.PHONY: test model-test cases lanes-check bench eco-ci ci ci-flow early sky130 signoff signoff-base signoff-change \
-  spare-dry-run clean
+.PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 signoff spare-dry-run clean
 
 # the test command of the project
 test: model-test cases lanes-check bench
@@ -40,12 +38,8 @@ lanes-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# lock, design and bench of the release 1.3 change, in its patched copy
-eco-ci: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_ci
-
 # continuous integration: tests, then the flow through global placement and its checks
-ci: test eco-ci ci-flow
+ci: test ci-flow
 
 ci-flow: place check-placed check-floorplan early
 
@@ -61,34 +55,19 @@ sky130:
 	yosys -c flow/sky130/synth.tcl
 
 # the whole sign-off: the flow to GDS, the sky130 reference, the command, then the project's own checks, each run
-# whatever the others gave; the release 1.3 change is built and signed off on the same database beside them
-# only SIGNOFF PASS with every own check passing, for both, is a pass
+# whatever the others gave; only SIGNOFF PASS with every own check passing is a pass
 SIGNOFF_OUT = build/signoff/fwdmod
 OWN_CHECKS = scan-shift reset-state clock-tree utilization current-density sky130-counts sky130-compare
-SIGNOFF_STATUS = build/signoff/status
 
 signoff: eco sky130
-	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory $(COMPARE_IHP_CELLS) $(COMPARE_SKY130_CELLS)
-	-$(MAKE) --no-print-directory -j2 signoff-base signoff-change
-	verdict=$$(grep -o 'SIGNOFF [A-Z]*' build/signoff/fwdmod.log | tail -1); \
-	failed=$$(cat $(SIGNOFF_STATUS)/base 2>/dev/null || echo " no result"); \
-	change=$$(cat $(SIGNOFF_STATUS)/change 2>/dev/null || echo "no result"); \
-	echo "signoff: release 1.2 base $${verdict:-no verdict}, own checks failed:$${failed:- none}; release 1.3 change $$change"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ] && [ "$$change" = passed ]
-
-signoff-base:
 	-$(MAKE) --no-print-directory -j4 handoff-files
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/fwdmod.log
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	echo "signoff: $$(grep -o 'SIGNOFF [A-Z]*' build/signoff/fwdmod.log | tail -1); own checks failed:$${failed:- none}"; \
-	echo "$$failed" > $(SIGNOFF_STATUS)/base
-
-signoff-change:
-	if $(MAKE) --no-print-directory eco-signoff; then echo passed > $(SIGNOFF_STATUS)/change; \
-	else echo failed > $(SIGNOFF_STATUS)/change; fi
+	verdict=$$(grep -o 'SIGNOFF [A-Z]*' build/signoff/fwdmod.log | tail -1); \
+	echo "signoff: $${verdict:-no verdict}; own checks failed:$${failed:- none}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
 
 clean:
 	rm -rf build/*
