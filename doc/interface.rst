@@ -57,6 +57,10 @@ high.
 Words are stored in the order taken, into a 16-word FIFO for each user.
 ``sym_ready`` is low only while a taken word waits for room in the FIFO of an active, enabled user,
 and during reset.
+When the word that must wait is taken at edge *T*, ``sym_ready`` falls at edge *T* + 1, so one more
+word is taken at that edge and waits too.
+After the pop that makes room, in cycle 3\ *u* + 1 of the user's slot, ``sym_ready`` rises at edge
+3\ *u* + 3, and the next word is taken at edge 3\ *u* + 4.
 
 ====================================== ==================================================
 Case                                   Outcome
@@ -70,13 +74,19 @@ FIFO empty at a word start             zero sample, the user's ``underrun`` bit 
 
 So one user that is stopped never blocks the bus for the others.
 Activity of a user is that of the frame in progress.
+Enabled means that bit 14 (enable) of the user's frequency word in force is 1.
+A written enable bit counts for this decision from the edge at which the state memory takes the
+write: at once while the bank is stopped, and while it runs in the frequency read of the user's slot
+in the frame that applies the write, cycle 3\ *u* - 2 for user *u* >= 1 and cycle 94 for user 0
+(design plan, Frame and slot schedule, Configuration while running).
 
 Output
 ------
 
 ``out_valid`` is high for one cycle every six cycles while the bank runs, from *T0* + 204 on,
 and low otherwise.
-``out_i`` and ``out_q`` hold their last value while ``out_valid`` is low.
+``out_i`` and ``out_q`` hold their last value while ``out_valid`` is low, and a start, cut or stop
+leaves them unchanged.
 
 Resets
 ------
@@ -141,14 +151,37 @@ Bits   Meaning
 Acceptance is judged when byte 1 passes.
 A packet is busy while an earlier transfer is outstanding, from the request until its
 acknowledge has dropped.
-A busy or core-in-reset packet is not executed, and none is lost without one of these codes.
+A completion is held back while a packet for this node passes, from its byte 0 to its byte 11 or,
+for a short packet, to the next first byte, so such a packet is busy.
+A busy or core-in-reset packet is not executed.
+A short packet is never executed either, whatever its byte 1 reported, so a sender repeats a packet
+that comes back short.
 An accepted packet is issued to the core after byte 11.
 For a read packet that this node takes, bytes 4 to 11 are replaced by the read data of the last
 completed read (zero after ring reset).
+A read that completed refused or with bad address gives zero data, and an aborted read leaves the
+data of the read before it.
 So a read returns its data with the next read packet.
 The status and read data returned are those of the last transfer completed before byte 1 passed,
 so that one packet never mixes two transfers.
 The result and read data of a transfer are those of the core at the time it applies the access.
+
+With *R* the clk_ring edge that samples byte 11, the request rises at *R* + 1 and the core takes it
+at the third clk_core edge after that.
+An access that is applied at once completes at clk_ring edge *R* + 5, or *R* + 6 for WORD and COEF
+accesses while stopped, and its acknowledge has dropped, so that a new packet is accepted, by edge
+*R* + 8, or *R* + 9 for WORD and COEF.
+These are register reads, register writes while stopped, WORD and COEF accesses while stopped, and
+refused and bad-address accesses.
+The core's acknowledge rises 1 clk_core edge after the edge that takes a register write, a refusal or
+a bad address, 2 after one that takes a register read, and 2 after the edge at which the state or
+coefficient memory takes a WORD or COEF access, which is 2 edges after the take while stopped.
+While the bank runs, the acknowledge of a held register write, a write to LOADED among them, rises
+at the edge that ends the frame-start cycle that applies it, and that of a state or frequency word
+2 clk_core edges after the memory takes it at the user's slot.
+The transfer completes at the third clk_ring edge after the acknowledge rises.
+Each of the four synchronizers of the handshake can add one edge of its receiving clock to these
+figures.
 
 Registers
 ---------
@@ -160,8 +193,7 @@ Address          Name     Access Content
 ================ ======== ====== ================================================================
 0x0000           CTRL     rw     bit 0 run, read at each epoch strobe
 0x0001           STATUS   r/w1c  bit 0 running (read only), 1 epoch_cut, 2 epoch_ignored,
-                                 3 bin_conflict, 4 fifo_stall, 5 out_saturated (release 1.3
-                                 and later; reads 0 in parts built from release 1.2)
+                                 3 bin_conflict, 4 fifo_stall
 0x0002           ACTIVE   rw     bit u: user u active; a bit is set only if both words of the
                                  user have been written since core reset, else it stays 0
 0x0003           LOADED   r      bits 31:0 state word written, bits 63:32 frequency word written
@@ -175,58 +207,13 @@ Address          Name     Access Content
 ================ ======== ====== ================================================================
 
 Any other address completes with bad address.
+Data bits above a register's width read as zero and are ignored on write.
+A write to LOADED or to STATUS bit 0 completes done and changes nothing.
 Writing 1 to a w1c bit clears it, and an event in the same cycle wins.
 While the bank runs, writes are held until the next frame boundary, and state and frequency
 words are applied at their slot in that frame (design plan, Configuration while running).
 Reads of registers are immediate.
 Reads of WORD and COEF and writes of COEF while running complete with refused.
-
-Output saturation flag
-----------------------
-
-``out_saturated`` (STATUS bit 5) is added in release 1.3 as a metal-only change on the base layers
-of release 1.2 (integration notes, Releases).
-Parts built from release 1.2 on either kit read the bit as 0 and ignore a write to it.
-
-The lanes' sum of an output sample is rounded and then saturated to 16 bits (design plan, History and
-synthesis filter).
-A sample is clamped when its rounded sum lies outside -32768 to +32767, so that ``out_i`` or
-``out_q`` is forced to the nearest limit.
-A sample whose rounded sum equals a limit is not clamped.
-
-``out_saturated`` is set by every output sample (``out_valid`` high) whose I or Q half, or both, was
-clamped.
-Its timing in clk_core cycles is as follows, with cycle *n* the cycle in which ``out_valid`` presents
-the clamped sample:
-
-============================== ====================================================================
-Cycle                          Event
-============================== ====================================================================
-*n*                            ``out_valid`` high with the clamped sample; the event counts in this
-                               cycle (a flag loaded with ``out_i`` and ``out_q``)
-edge at the end of *n*         ``out_saturated`` set
-*n* + 1 and later              a STATUS read returns bit 5 = 1 if the core takes the read request
-                               at the edge that ends cycle *n* or later; a read taken at an
-                               earlier edge returns the old value
-============================== ====================================================================
-
-The core takes a ring request at one clk_core edge, and the read data are those of the cycle that
-follows that edge.
-Writing 1 to bit 5 clears the flag at the edge at which the write is applied, and an event in the
-cycle of that write wins, so the flag stays set.
-A write with bit 5 at 0 leaves it.
-Core reset clears it, and ring reset alone leaves it.
-
-While the bank runs, a STATUS write is held and applied in the cycle in which a frame starts (see
-Registers).
-A clamped sample and a clearing write can therefore meet only where ``out_valid`` falls in the
-frame-start cycle.
-In the running bank that is one sample position in each frame: the last but one of the 16 samples
-that the frame computes (tap group 14, whose ``out_valid`` comes exactly 96 cycles after the
-previous frame start).
-At every other position the write and the event fall in different cycles and both take effect in
-order.
-While the bank is stopped, no sample is put out, so a write and an event never meet.
 
 Where requests meet
 -------------------
@@ -239,7 +226,13 @@ ring packet during ring reset               dropped, not forwarded
 ring packet during core reset               forwarded with core in reset, not executed
 ring packet just after core reset           core in reset until the ring has seen the release
                                             (up to three clk_ring cycles), then accepted
-core reset during a transfer                aborted, applied at most once, never with changed data
+core reset during a transfer                aborted, applied at most once, never with changed data;
+                                            a reset after the core has applied the access can still
+                                            report aborted
+core reset after byte 1 of an accepted      executed if released 75 ns or more before byte 11 is
+packet, before its byte 11                  sampled, aborted if released less than 50 ns before or
+                                            still low, either in between; never applied twice, and
+                                            the status reports which
 ring reset during a transfer                completes if the core has taken it, else not at all
 coefficient write while running             refused
 configuration write while running           at the next frame boundary
@@ -253,7 +246,6 @@ strobe within two cycles of another         ignored, ``epoch_ignored``
 epochs closer than a frame, otherwise       each handled as off grid
 epoch during core reset                     not seen
 epoch just after core reset                 no effect, since the run bit is 0
-clamped sample and STATUS clear of bit 5    event wins, ``out_saturated`` stays set (release 1.3)
 two lanes on one history bank               cannot happen: lane l reads bank (F - l) mod 4
 read and write of one two-port address      cannot happen; the wrapper asserts against it
 =========================================== =========================================================

@@ -139,6 +139,8 @@ frequency word *F* and the head word *D* of the user's FIFO:
    The new phase is phase + frequency, modulo 2\ :sup:`24`.
 #. The chip count steps.
    When it reaches 2\ :sup:`sf_log2` - 1 it returns to 0 and the symbol index steps.
+   A count above 2\ :sup:`sf_log2` - 1, left by a state-word write or by a smaller sf_log2, counts
+   on to 127 and wraps to 0 without a symbol step.
    When symbol 15 ends, the head word is popped from the FIFO and the next word starts at symbol 0.
 #. Underrun: if the FIFO is empty when the slot needs its head word, the sample is zero, symbol
    and chip return to 0, and the user's underrun bit is set.
@@ -151,7 +153,9 @@ frequency word *F* and the head word *D* of the user's FIFO:
    Its words are read but reach no control logic, it pops nothing, writes nothing to the bin buffer
    and has no write-back, so its state word is left as loaded.
 
-The FIFO emptiness of user *u* is judged when the head read is requested, in cycle 3\ *u* - 1.
+The FIFO emptiness of user *u* is judged when the head read is requested, in cycle 3\ *u* - 2, so a
+word taken at rising edge 3\ *u* - 2 or earlier counts for slot *u* and one taken at edge 3\ *u* - 1
+does not (user 0: edge 94 of the frame before, or *T0* - 2 after a start).
 The head is read only when the FIFO is not empty, so a read never meets the write of the same
 address.
 
@@ -272,6 +276,7 @@ earlier strobe, ignored or not
 
 A start, a cut and a stop clear, at edge *E* + 1, every unit after the spreader: rotator contents,
 bin masks, IFFT, history mask and frame number, the filter and ``out_valid``.
+They leave ``out_i`` and ``out_q`` unchanged.
 In a cut the slot in progress completes: user *u*'s write-back happens if its state read was in
 a cycle before *E* (3\ *u* < *c*), and its sample is discarded.
 Cycle *E* + 2 is the lead-in read of frequency(0), and *E* + 3 is cycle 0 of frame 0.
@@ -298,12 +303,20 @@ For user *u* >= 1 the word is first used in that frame, and for user 0 (read in 
 next.
 A write that reaches the core within a few cycles of a frame boundary can land in either frame,
 depending on synchronizer phase.
+A state- or frequency-word write held for a frame that is cut before the user's slot is applied at
+that slot of frame 0 after the cut, so a state word replaces the reload frame's write-back.
 While stopped, every write is applied at once.
+A write still held when a stop strobe comes in cycle *E* is applied at a frame start before *E* + 3
+if one comes, and otherwise once the bank has stopped: a register write in cycle *E* + 3 and a state
+or frequency word in cycle *E* + 4.
+So with the frame counter at 93 or less in cycle *E*, a strobe in cycle *E* + 4 sees a held CTRL
+write and one in cycle *E* + 3 does not.
 
 Coefficient words are written and read only while stopped, since the filter reads the memory in
 every cycle of a running frame.
 A 96-bit written-word mask, cleared by core reset, makes a coefficient word that has not been
-written since then read as zero, so power-up contents never reach the output.
+written since then read as zero by the filter, so power-up contents never reach the output.
+A ring read of COEF is not masked and returns the memory word.
 A coefficient access while running is refused with a status.
 
 Clocks, resets and modes
@@ -325,7 +338,9 @@ the reset synchronizers are bypassed and the macro enables are held off.
 Each domain has its own active-low reset, asserted asynchronously and released through a
 ``reset_sync`` at the second rising edge of its clock after the input rises.
 Every flop has an asynchronous reset except the held data registers of the ring handshake, which
-must keep their contents through a reset of the other side.
+must keep their contents through a reset of the other side, and the read-data registers
+(``rd_data_q``) and read-pending flops (``read_pending_q``) of every ``mem_1p`` and ``mem_2p``
+wrapper in both kits, which no reset reaches.
 Each reset also enters the other domain through a ``reset_sync`` of that domain, so it asserts
 there at once and is seen for at least two edges of that clock.
 The minimum length of either reset is 75 ns (three clk_ring periods, eight clk_core periods).
@@ -595,68 +610,6 @@ held, and the result is compared with the release by sign-off's frozen check, ke
 layers, pins, pin order and outline.
 The run records give the dry run of such a change on release 1.2.
 
-Release 1.3 change
-~~~~~~~~~~~~~~~~~~
-
-Release 1.3 adds STATUS bit 5, ``out_saturated`` (interface, Output saturation flag), in the metal
-and via layers of the release 1.2 database, from its spares.
-The RTL of the change is a patch (``eco/rtl.patch``) that ``make eco-src`` applies to a copy of the
-sources, so that ``make`` still rebuilds release 1.2 from the frozen RTL.
-It adds exactly two registers:
-
-=================================== ==================================================================
-Register                            Next state
-=================================== ==================================================================
-``u_synth_filter.ev_saturated``     ``last_pipe[4] & ~flush & (clamped_i | clamped_q)``, loaded at the
-                                    edge that loads ``out_i`` and ``out_q``
-``u_cfg_regs.saturated_q``          ``ev_saturated | (saturated_q & ~(local_write & select_status_q &
-                                    command_wdata_q[5]))``
-=================================== ==================================================================
-
-The clamp condition is registered beside the lane sum first, because the sum and its saturation take
-most of the cycle (the output registers keep +0.5 ns at slow) and u_cfg_regs is placed about 1.2 mm
-away.
-The read data join bit 5 after the select chain, ``reply_rdata[5] | (read_wait_q & command_read_q &
-select_status_q & saturated_q)``, since the selects are one-hot and that term needs no more than the
-command flags.
-
-The nets that the change needs were found in the release 1.2 netlist by simulating the cells of the
-output registers' input cones against the RTL's expressions (``scripts/probes/net_match.py``, 1,024
-vectors with sums at and around the limits) and by their place in the netlist; sign-off's equivalence
-check of the patched database against the patched RTL, synthesized for IHP, proves them.
-
-======================== ============================== ===============================================
-RTL signal               Net of release 1.2             How it was found
-======================== ============================== ===============================================
-~clamped_i               u_synth_filter/_1676_          equal over every vector
-~clamped_q               u_synth_filter/_0966_ and      their AND is equal over every vector
-                         u_synth_filter/_0970_
-last_pipe[4] & ~flush    u_synth_filter/_0270_          drives the D pin of out_valid
-~(local_write &          u_cfg_regs/_2404_              gates the clear of STATUS bits 1 to 4
-select_status_q)
-command_wdata_q[5]       coef_wdata[5]                  Q of u_cfg_regs/word_wdata[5]
-select_status_q,         the registers' Q nets          register names
-read_wait_q,
-command_read_q
-reply_rdata[5]           u_cfg_regs/reply_rdata[5]      drives the D pin of core_rdata[5]
-======================== ============================== ===============================================
-
-``eco/connect.tcl`` builds the change on the routed release 1.2 database, which must equal run
-pass_15's to the byte (``eco/base.md5``).
-Each group of gates comes from the nearest cluster that holds all of its cells free, with every signal
-pin reachable: a Via1 landing on a Metal2 track over the pin must clear the held Metal2 wires, and
-``eco/avoid_spares.txt`` lists five spares whose pins a trial route still could not reach.
-A new flop is clocked from a leaf of the clk_core register tree that reaches the port through buffers
-alone, is reset from a core-reset branch and gets a spare mux2 in front of it, whose A1 takes the Q of
-the chain link before a flop on the same leaf and whose select is a scan-enable branch; the new flop's Q
-then feeds the next link, so the chain grows by one.
-Every net that the change joins keeps at most 8 loads, and the connected database passes the
-electrical check on wires estimated from placement before it is routed.
-The changed nets are routed in a process of their own, with every other wire held as a special wire
-and the clock nets that the tree's rule spaced grown by one spacing as blockages; every changed net,
-the two clock leaves among them, carries the tree's double-spacing rule.
-Sign-off's frozen check compares the result with release 1.2.
-
 Open items
 ~~~~~~~~~~
 
@@ -693,11 +646,11 @@ The spare clusters keep out of the macro channels, so about 3,800 cells of the w
 spreader's state update lie farther than 150 um from a cluster (up to 858 um in pass_11).
 Some clusters stand where no logic is within their reach (north-east above the macro column, the
 north-west corner).
-Release 1.3 found its cells 26 um (the flag's gates and flop, spare_1_11), 35 um (the read term,
-spare_2_4) and 150 um (the status flop, spare_2_3) from the centres of the pins that they join, and
-its repeater 283 um from the flag's flop (spare_2_12), since the nearer buffers' pins lie under held
-wires; a later base re-spin can take the reach and the free Metal2 over spare pins into the cluster
-grid.
+The saturation flag change on release 1.2 (saturation flag change) found its cells 26 um (the
+flag's gates and flop, spare_1_11), 35 um (the read term, spare_2_4) and 150 um (the status flop,
+spare_2_3) from the centres of the pins that they join, and its repeater 283 um from the flag's flop
+(spare_2_12), since the nearer buffers' pins lie under held wires; the cluster grid of release 1.4
+is that of release 1.2, and the reach and the free Metal2 over spare pins are still open.
 
 RTL freeze
 ----------
