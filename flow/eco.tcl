@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-# five rounds in sessions of their own, since the modes' constraints differ: shift hold, function mode, slew
-# and capacitance on the routed wires, then function and shift hold once more on the final wires
+# eight rounds in sessions of their own, since the modes' constraints differ: shift hold, function mode, slew
+# and capacitance on the routed wires, function and shift hold once more on the final wires, slew in hand at
+# the macro inputs, then function and shift hold with the fast corner alone
 # each round extracts in one session (ECO_STEP extract) and repairs and routes in the next (ECO_STEP repair):
 # extract_parasitics rewrites every wire that it reads, so that a path can turn into a point with an extension,
 # and the router, when it reads such a wire in a new session, takes the turn for a diagonal and stops (DRT-1010;
@@ -30,6 +31,20 @@ switch $mode {
   }
   shift_final {
     load_design 5_4_eco_func_final.odb shift.sdc
+    set result 5_4_eco_shift_final.odb
+  }
+  electrical_final {
+    load_design 5_4_eco_shift_final.odb 5_route.sdc
+    source $::env(FLOW_SDC_FILE)
+    set result 5_4_eco_electrical_final.odb
+  }
+  func_fast {
+    load_design 5_4_eco_electrical_final.odb 5_route.sdc
+    source $::env(FLOW_SDC_FILE)
+    set result 5_4_eco_func_fast.odb
+  }
+  shift_fast {
+    load_design 5_4_eco_func_fast.odb shift.sdc
     set result 5_route.odb
   }
   default { utl::error FLW 340 "unknown ECO_MODE $mode" }
@@ -64,7 +79,7 @@ proc extract_as_signoff {stem} {
   }
 }
 proc read_signoff_spef {stem} {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
 }
@@ -243,7 +258,7 @@ proc electrical_choice {limits master load} {
   return [list buffer sg13g2_buf_16]
 }
 
-proc electrical_repair {} {
+proc electrical_repair {{extra {}}} {
   global block
   set limits [liberty_max_capacitance]
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 4 }
@@ -265,6 +280,7 @@ proc electrical_repair {} {
     dict set nets [$net getName] $net
   }
   if {$unread} { utl::error FLW 341 "eco electrical: $unread violator lines not read" }
+  set nets [dict merge $nets $extra]
   set changes 0
   set dbu [$block getDbUnitsPerMicron]
   dict for {name net} $nets {
@@ -339,6 +355,14 @@ if {$step eq "extract"} {
   exit
 }
 read_signoff_spef 5_4_eco_${mode}_before
+# the fast rounds run with the fast corner alone and choose the port budgets' reference register again on the
+# extracted wires, as sign-off does: with both corners loaded and no parasitics yet, the reference of pass_17
+# sat about 0.11 ns later at fast than sign-off's, and three scan inputs that the rounds before had met with
+# 0.05 ns in hand missed hold at sign-off by up to 0.063 ns
+switch $mode {
+  func_fast { source $::env(FLOW_SDC_FILE) }
+  shift_fast { source $::env(RESULTS_DIR)/shift.sdc }
+}
 report_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -378,6 +402,26 @@ switch $mode {
   electrical {
     electrical_repair
     fanout_repair
+  }
+  electrical_final {
+    # macro inputs keep 5% of the SRAM views' slew limit at slow (0.5952 ns) in hand, since sign-off read
+    # 2 ps more than this extraction at the write enables of u_history/u_bank0 in pass_17; their nets get
+    # the electrical round's stronger driver or buffer
+    set close {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > 0.95 * 0.5952} { dict set close [$net getName] $net }
+      }
+    }
+    puts "eco electrical_final: [dict size $close] macro input nets within 5% of the slew limit: [dict keys $close]"
+    electrical_repair $close
+  }
+  func_fast - shift_fast {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
   func_final {
     # function-mode hold on the routed wires of the rounds before, since the router moves kept clock nets
@@ -433,7 +477,7 @@ write_db $::env(RESULTS_DIR)/$result
 # the finished database carries the function mode's constraints
 switch $mode {
   func { write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_func.sdc }
-  shift_final { file copy -force $::env(RESULTS_DIR)/5_4_eco_func.sdc $::env(RESULTS_DIR)/5_route.sdc }
+  shift_fast { file copy -force $::env(RESULTS_DIR)/5_4_eco_func.sdc $::env(RESULTS_DIR)/5_route.sdc }
 }
 
 # timing after the round, on wires extracted after the database was written

@@ -55,7 +55,8 @@ finish: route
 	$(call stamp,finish,$(FINISH_INPUTS))
 
 # repair on the routed database with sign-off's parasitics: shift hold, function mode, slew and capacitance on
-# the routed wires, and function and shift hold on the final wires, each round routing only the nets that it changed;
+# the routed wires, function and shift hold on the final wires, slew in hand at the macro inputs, and hold in both
+# modes with the fast corner alone, each round routing only the nets that it changed;
 # finished and streamed as the flow variant eco
 eco: finish
 	$(if $(filter $(call inputs_hash,$(ECO_INPUTS)),$(shell cat $(ECO_RESULTS)/.eco.hash 2>/dev/null)),,rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/fwdmod/eco $(FLOW_WORK)/reports/ihp-sg13g2/fwdmod/eco $(FLOW_WORK)/objects/ihp-sg13g2/fwdmod/eco)
@@ -72,6 +73,12 @@ eco: finish
 	  ECO_MODE=func_final ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_func_final run && \
 	  ECO_MODE=shift_final ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_8_eco_shift_final_extract run && \
 	  ECO_MODE=shift_final ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_8_eco_shift_final run && \
+	  ECO_MODE=electrical_final ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco_electrical_final_extract run && \
+	  ECO_MODE=electrical_final ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco_electrical_final run && \
+	  ECO_MODE=func_fast ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_10_eco_func_fast_extract run && \
+	  ECO_MODE=func_fast ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco CORNERS=fast RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_10_eco_func_fast run && \
+	  ECO_MODE=shift_fast ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_11_eco_shift_fast_extract run && \
+	  ECO_MODE=shift_fast ECO_STEP=repair $(ORFS) FLOW_VARIANT=eco CORNERS=fast RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_11_eco_shift_fast run && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds; }
 	echo $(call inputs_hash,$(ECO_INPUTS)) > $(ECO_RESULTS)/.eco.hash
 

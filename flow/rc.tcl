@@ -12,7 +12,9 @@ set nominal {
 
 # the global-route estimate lumps each guide's load and read the worst 20 endpoints of pass_1 about a quarter
 # short of sign-off with the fit alone, so capacitance at slow carries another 10%
+# a session with one corner loaded (the ECO's fast rounds) sets that corner alone
 foreach {corner scale} {slow 1.232 fast 0.88} {
+  if {[info exists ::env(CORNERS)] && $corner ni $::env(CORNERS)} continue
   foreach {layer resistance capacitance} $nominal {
     set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
   }
