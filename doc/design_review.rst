@@ -89,8 +89,8 @@ Release 1.3 review
 ------------------
 
 STATUS bit 5 (``out_saturated``) was made as a metal-only change on the routed release 1.2
-database (saturation flag change), and is in no release, since release 1.4 lays the design out
-anew.
+database (saturation flag change), and is in no release, since the current RTL is laid out anew for
+release 1.4.
 The plan of the change was read against the release 1.2 records before the netlist work (C1 to
 C5), and the specification, the RTL patch, the planned nets and spares, the set path's timing, reset,
 scan, equivalence and the sky130 comparison were then reviewed in the same way (C6 to C10).

@@ -258,24 +258,24 @@ Release   Content
 ========= ============================================================================================
 1.1       first signed-off layout (commit 0f8caff, run pass_9)
 1.2       spare cells in the base layers, committed views (commit cd2fdd9, run pass_15)
-1.3       STATUS bit 5 (``out_saturated``, interface, Output saturation flag), a metal-only change of
-          the 1.2 database built from its spare cells
 ========= ============================================================================================
 
-Release 1.3 keeps every base layer of release 1.2: the same cells in the same places, the same pins
-and outline.
-Only the metal and via layers of the nets that the change connects differ, so the chip team takes again
-the GDS, the netlists and the parasitics of 1.3 and the four timing models, whose figures moved by
-less than a picosecond; the abstract and the pin table are those of 1.2, byte for byte.
-The views of 1.3 are committed under ``eco/views`` and are built by ``make eco-handoff`` from the
-database of the change, ``build/ihp/results/ihp-sg13g2/fwdmod/saturation/6_final.odb``.
+Release 1.3 was to add STATUS bit 5, ``out_saturated``, as a metal-only change of the 1.2 database.
+It was not made, and no part carries it (saturation flag change).
 
-Parts built from release 1.2, on either kit, read STATUS bit 5 as 0, so the sky130 parts in production
-and 1.3 IHP parts answer a STATUS read differently once a sample has clamped.
-The sky130 reference netlist of 1.3 is the patched RTL synthesized for sky130, and the comparison of
-1.3 with the 1.2 sky130 netlist lists STATUS bit 5 as the one difference of the ring replies.
-No register tells the releases apart, because bit 5 reads 0 on both until a sample clamps, so software
-must take the release from the part's marking.
+The next release, 1.4, is not made yet.
+Its RTL changes the spreader so that the FIFO-full decision of the symbol input takes the enable bit
+of the frequency word in force (interface, Symbol input), and it is laid out anew on the outline,
+pins, floorplan and spare-cluster grid of release 1.2.
+The first layout of that RTL (run pass_17) gave an abstract, a pin table and a spare map equal byte
+for byte to those of release 1.2, and new timing models.
+Parts built from release 1.2 or earlier, on either kit, take the enable of the last slot that a user ran
+since core reset for the FIFO-full decision, so they differ from the current RTL where a user's enable
+was written since then and its slot has not run: an active, enabled user that has not run discards the
+words for its full FIFO, and a user disabled while the bank is stopped holds ``sym_ready`` low until its
+slot runs again.
+The sky130 parts in production, built from release 1.2, behave the same way.
+No register tells the releases apart, so software must take the release from the part's marking.
 
 Views
 -----

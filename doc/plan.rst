@@ -661,6 +661,9 @@ The pass called for no further RTL change: its findings were answered in the flo
 gating, the repairs after the tree) and in the sky130 synthesis (the same module boundaries as the
 IHP flow).
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+One such change followed, for failing tests of the symbol input, in commit 04f71b9 (release 1.4):
+the spreader's copy of each user's enable bit, which the FIFO-full decision reads, is loaded from
+every frequency-word write as the memory takes it (interface, Symbol input).
 
 Size
 ----

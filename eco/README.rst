@@ -5,7 +5,8 @@ The saturation flag is STATUS bit 5, ``out_saturated``, made as a metal-only cha
 database of release 1.2 from its spare cells.
 It is in no release.
 It was built and signed off in run sat_1 on a database equal to that of run pass_15 (the table of
-runs), but release 1.4 lays the design out anew, so the change no longer fits the released database.
+runs), but the current RTL changes the spreader and is laid out anew for release 1.4, so the change
+does not fit the database that make now builds.
 Its patches, netlist script, sign-off configuration ``signoff/fwdmod_saturation.toml`` and hand-off
 views under ``eco/views`` are kept in the tree.
 They run at commit 6aa95d2, where ``make signoff`` builds and signs off release 1.2 and then the

@@ -108,7 +108,7 @@ loads to its siblings; trial_11b's stage logs were overwritten by trial_11c's, a
 trials_11.rst come from the analysis script.
 pass_15 is make signoff in a clean clone of cd2fdd9, release 1.2 (pass_15.rst with pass_15_paths.rst):
 SIGNOFF PASS with every own check passing, and its final database equal to pass_14's byte for byte.
-sat_t1    53e6695 1.3  sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
+sat_t1 to sat_t9 are trial routes of the release 1.3 change from the spares of a database
 equal to pass_15's, with every other wire held (trials_sat.rst; the count is the router's violations
 where the trial ended, and sat_t5 and sat_t6 give the best of their variants); sat_1 is sat_t9 built
 on and signed off with signoff/fwdmod_saturation.toml in the working build (sat_1.rst).
