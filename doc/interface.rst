@@ -203,7 +203,8 @@ Address          Name     Access Content
 0x0200 + u       SEED     rw     bits 28:0 code seed of user u
 0x1000 + a       WORD     rw     64-bit state memory word a (state(u) at a = u, frequency(u) at
                                  a = 32 + u)
-0x2000 + a       COEF     rw     48-bit coefficient word a (0 to 255), while stopped only
+0x2000 + a       COEF     rw     48-bit coefficient word a (0 to 255), while stopped only; a
+                                 read returns the memory word, written since core reset or not
 ================ ======== ====== ================================================================
 
 Any other address completes with bad address.
