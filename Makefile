@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
+# Magic, which sign-off's LVS runs, stops with a segmentation fault when HOME is unset
+export HOME ?= $(CURDIR)/build/home
 
 include flow/kit.mk
 include flow/flow.mk
@@ -56,15 +58,13 @@ sky130:
 
 # the whole sign-off: the flow to GDS, the sky130 reference, the command, then the project's own checks, each run
 # whatever the others gave; only SIGNOFF PASS with every own check passing is a pass
-# sign-off runs with at most 1,024 open files, since Magic (Tcl 8) stops with a segmentation fault at the start of
-# its layout extraction for LVS where the limit is higher (20,000 on this kind of machine)
 SIGNOFF_OUT = build/signoff/fwdmod
 OWN_CHECKS = scan-shift reset-state clock-tree utilization current-density sky130-counts sky130-compare
 
 signoff: eco sky130
 	-$(MAKE) --no-print-directory -j4 handoff-files
 	mkdir -p build/signoff
-	ulimit -n 1024; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/fwdmod.log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/fwdmod.log
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	verdict=$$(grep -o 'SIGNOFF [A-Z]*' build/signoff/fwdmod.log | tail -1); \
