@@ -62,6 +62,8 @@ sat_t8    53e6695 1.3  ECO route    --         --         --       --    50 (rou
 sat_t9    53e6695 1.3  ECO route    --         --         --       --    0 (router)   --        --      --
 sat_1     53e6695 1.3  sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
 pass_16   53e6695      sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
+pass_17   04f71b9      sign-off     +0.309     0          -0.067   0     0            1.012     63,287  57.0%
+trial_17a 04f71b9      sign-off     +0.309     0          +0.052   0     0            1.012     63,292  57.0%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -114,6 +116,10 @@ where the trial ended, and sat_t5 and sat_t6 give the best of their variants); s
 on and signed off with signoff/fwdmod_saturation.toml in the working build (sat_1.rst).
 pass_16 is make signoff in a clean clone of cff7d22, the first try of release 1.3: the base signed off
 as in pass_15, and the change stopped in its stream (pass_16.rst); its row gives the base's figures.
+pass_17 is the first layout of the current RTL, make eco sky130 with the flow of 2675be4 in the
+working build and then sign-off with --record (pass_17.rst): hold missed at three scan inputs, slew at
+two SRAM pins, and the insertion delay its limit (2.997 ns); trial_17a is the ECO stage's three final
+rounds of a559f2c on pass_17's routed database, which met hold and slew (pass_17.rst).
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -133,5 +139,7 @@ spare_dry_run.rst (the metal-only rehearsal on pass_11), abstract_top.rst (the a
 small top), pass_12.rst, pass_13.rst, pass_14.rst with pass_14_paths.rst, trials_11.rst
 (trial_11a to trial_11c and the insertion-delay trace of pass_14), and pass_15.rst (release 1.2)
 with pass_15_paths.rst, trials_sat.rst (sat_t1 to sat_t9) and sat_1.rst (the release 1.3 change, with
-the pictures sat_1.png, its changed nets in cyan, and sat_1_route.png), and pass_16.rst;
+the pictures sat_1.png, its changed nets in cyan, and sat_1_route.png), pass_16.rst, pass_17.rst
+(with trial_17a and the pictures pass_17.png and pass_17_route.png of trial_17a's database), and
+spec_probe.rst (the RTL's cycle facts for the documents);
 the own checks' failing inputs are in checks.rst.

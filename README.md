@@ -51,13 +51,14 @@ Its first layout, run pass_17 (`make eco sky130` with the flow of commit 2675be4
 `signoff run --record` and the own checks), did not sign off (runs/pass_17.rst):
 sign-off failed on hold at fast (scan_in[3] to [5] into gated seed registers, -0.063 ns at worst),
 on slew at two SRAM enable pins (0.5972 ns against 0.5952), on the committed views (release 1.2's),
-and on LVS, whose layout extraction crashed in Magic; setup at slow was +0.309 ns and every other check
-passed.
+and on LVS, whose layout extraction stopped in Magic because the run was started with HOME unset
+(the Makefile now sets it); setup at slow was +0.309 ns and every other check passed.
 The clk_core insertion delay is 2.997 ns at slow, over the 2.7 ns limit: one level-6 buffer of the
 register tree stands about 600 um from the five leaves that it drives beside the symbol buffer's SRAM
 (signoff/pending, insertion-delay).
-The ECO stage now ends with three rounds that mend the hold and slew misses; on pass_17's routed
-database they passed (trial_17a, runs/pass_17.rst), and the clock tree is still to be mended before
+The ECO stage now ends with three rounds for the hold and slew misses; run on pass_17's routed
+database (trial_17a, runs/pass_17.rst) they left sign-off's slack and electrical checks passing (setup
++0.309 ns, hold +0.052 ns at fast in both modes), and the clock tree is still to be mended before
 the release run.
 The saturation flag change of release 1.3 was not made and has left the build (eco/README.rst).
 
