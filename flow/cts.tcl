@@ -2,6 +2,125 @@ source [file join [file dirname [info script]] ring_domain.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# tree buffers across a macro
+# the tree builder leaves some branch buffers across a memory from every one of their loads, and each such net
+# then reaches its loads round the end of the memory column through the crowded channel mouths (pass_17: the
+# four level-6 buffers below clkbuf_4_7_0 stood in the bin-map/coefficient channel and drove leaves in the
+# input-buffer/state channel; their routed nets ran 1,800 to 2,600 um, west to x = 300 um, and 0.83 ns of clock
+# slew at the leaves made u_sym_in/u_buffer registers the latest of all, 2.997 ns at slow); from the deepest
+# level up, a tree buffer whose loads all lie across a memory from it (both L-shaped paths to each load cross a
+# memory) or more than 400 um away moves among its loads, so that only its driver's net makes the crossing, and
+# a buffer whose loads have all moved follows them (trial_18d, first global route, slow: the channel's latest
+# register 2.316 ns against 2.947 ns with pass_17's tree, and 2.738 ns against 2.947 ns over all registers;
+# runs/trials_18.rst)
+proc macro_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc segment_crosses {boxes x1 y1 x2 y2} {
+  set xa [expr {min($x1, $x2)}]
+  set xb [expr {max($x1, $x2)}]
+  set ya [expr {min($y1, $y2)}]
+  set yb [expr {max($y1, $y2)}]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$xa < $bx2 && $xb > $bx1 && $ya < $by2 && $yb > $by1} { return 1 }
+  }
+  return 0
+}
+
+proc across_macro {boxes x1 y1 x2 y2} {
+  expr {([segment_crosses $boxes $x1 $y1 $x2 $y1] || [segment_crosses $boxes $x2 $y1 $x2 $y2]) &&
+        ([segment_crosses $boxes $x1 $y1 $x1 $y2] || [segment_crosses $boxes $x1 $y2 $x2 $y2])}
+}
+
+proc inside_macro {boxes x y} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} { return 1 }
+  }
+  return 0
+}
+
+set boxes [macro_boxes $block]
+# depth of each tree buffer below the clock ports
+set depth {}
+set pending {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend pending [list $net 0] }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
+  lassign $entry net level
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[dict exists $depth $inst]} continue
+    dict set depth $inst [expr {$level + 1}]
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend pending [list [$output getNet] [expr {$level + 1}]]
+      }
+    }
+  }
+}
+set far_distance 400000
+set moved_count 0
+set dummy_count 0
+foreach entry [lsort -integer -decreasing -index 1 [lmap {inst level} $depth {list $inst $level}]] {
+  set inst [lindex $entry 0]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst findITerm X] getNet] eq "NULL"} continue
+  lassign [[$inst findITerm X] getAvgXY] found x y
+  # the tree builder's dummy loads (cells whose outputs drive nothing) balance the net where it stands; they are
+  # removed with a move rather than judged
+  set loads {}
+  set dummies {}
+  set all_across 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load_inst [$iterm getInst]
+    set drives 0
+    foreach output [$load_inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { set drives 1 }
+    }
+    if {!$drives && ![[$load_inst getMaster] isBlock] && [$load_inst findITerm CLK] eq "NULL"} {
+      lappend dummies $load_inst
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    lappend loads [list $load_x $load_y]
+    if {![across_macro $boxes $x $y $load_x $load_y] && abs($load_x - $x) + abs($load_y - $y) <= $far_distance} {
+      set all_across 0
+      break
+    }
+  }
+  if {!$all_across || ![llength $loads]} continue
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  # a centre on a memory (loads on both of its sides) gives way to the load nearest to it
+  if {[inside_macro $boxes $centre_x $centre_y]} {
+    set nearest [lindex [lsort -integer -index 2 [lmap load $loads {list {*}$load [expr {abs([lindex $load 0] - $centre_x) + abs([lindex $load 1] - $centre_y)}]}]] 0]
+    lassign $nearest centre_x centre_y
+  }
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+    incr dummy_count
+  }
+  incr moved_count
+  utl::report [format "[$inst getName]: moved from (%.0f, %.0f) to (%.0f, %.0f) um, among its [llength $loads] loads" \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+}
+utl::report "tree buffers across a macro: $moved_count moved, $dummy_count dummy loads removed"
+
 # leaf nets
 # the tree builder leaves the root of a small gated tree with 16 loads and hangs a few registers straight on
 # a trunk net hundreds of microns long (pass_2: 408 ps of clock slew at typical there), so a net with more
