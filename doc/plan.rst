@@ -467,7 +467,16 @@ The ring domain's tree starts behind ``u_ring_clock_mux``.
 Its clk_core input is fed the same way, earlier than the registers' mean by the latency of the
 ring tree behind the mux (about 0.9 ns), so that in shift the ring flops are clocked with the
 core's.
-Once the tree stands, any clock net with more than eight loads, and any net that carries
+Once the tree stands, a tree buffer whose loads all lie across a memory from it (both L-shaped
+paths to each load cross a memory) or more than 400 um away moves to the centre of its loads, the
+deepest level first, so that a buffer whose loads have all moved follows them; the tree builder's
+dummy loads on its net are not judged and are removed with the move.
+The tree builder leaves such buffers in one channel of the macro column driving leaves in another,
+and each of their nets then runs round the end of the column through the crowded channel mouths
+(run pass_17: four level-6 buffers in the bin-map channel drove the leaves of the input-buffer
+channel over 1,300 to 2,600 um of wire, with 0.83 ns of clock slew at the leaves); once they move,
+only the net of the buffer above them makes the crossing (runs/trials_18.rst).
+Then any clock net with more than eight loads, and any net that carries
 registers over more than 250 um, gets a buffer for each group of at most eight nearby loads,
 since the tree builder leaves the roots of small gated trees with 16 loads and hangs a few
 registers straight on long trunk nets.

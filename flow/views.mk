@@ -37,7 +37,7 @@ handoff: $(views_flow)
 
 handoff-files: $(handoff_files)
 
-# the committed copies are renewed only by hand, from a release run's database
+# the committed copies are renewed only on purpose (make handoff-update), from a release run's database
 handoff-update: handoff
 	mkdir -p $(HANDOFF_DIR)
 	cp $(addprefix $(VIEWS_DIR)/,$(handoff_names)) $(HANDOFF_DIR)/

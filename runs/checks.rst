@@ -2,7 +2,7 @@ Own checks seen to fail
 =======================
 
 Each check that the project writes was run once on a bad input made for it, and failed.
-The bad inputs were made by hand in a scratch build folder and are not kept.
+The bad inputs were written into a scratch build folder and are not kept.
 
 ===================== =============================================== ==================================================
 Check                 Bad input                                       What it printed
@@ -164,7 +164,7 @@ coef_enable       coef_en = reading (ring accesses never reach    coef_enable_mi
                   the coefficient memory)                         completed read) failed at step 8
 read_enable       read enable cleared one read early, so bin 31   read_enable_miter.sv:233 failed at step 151
                   is never read                                   (abc bmc3, 810 s)
-booth_zero        the lemma stated for x_i == 1 (by hand)         booth_zero_check.sv:25 failed
+booth_zero        the lemma stated for x_i == 1                   booth_zero_check.sv:25 failed
 formal (target)   FORMAL_TIMEOUT=5; a failing task listed as a    exit 124 or 2, then FAIL: formal: ...
                   proof
 ================= =============================================== ===============================================

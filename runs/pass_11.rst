@@ -6,7 +6,7 @@ Its stages up to the function round of the ECO repeated pass_10's figures to the
 (the same 250, 444 and 246 nets in the first two rounds), since the tie nets' names changed no
 placement or route.
 The flow ended after about 1 h 45 min, and sign-off and the own checks followed.
-The run was stopped by hand during its last own check, sky130-compare, by a kill meant for a second
+The run was stopped during its last own check, sky130-compare, by a kill meant for a second
 copy of that check started beside it in the same clone; sky130-compare was then run again alone in
 that clone, and neither ``signoff run --release`` nor ``make views`` ran after it.
 

@@ -2,7 +2,7 @@ pass_13: leaf copies only, stopped in the ECO
 =============================================
 
 pass_13 is ``make signoff`` in a clean clone of commit a6b8a10 (8 threads), started at 17:36 UTC and
-stopped by hand at 18:57 during the ECO's function round, since the routed base had already missed
+stopped at 18:57 during the ECO's function round, since the routed base had already missed
 the insertion-delay target.
 Its leaf split copied leaf buffers only (29 copies) and gave the registers on trunks buffers of their
 own as pass_11 did (38 split buffers).

@@ -29,7 +29,7 @@ The stage then ended with 0 overflow and setup at -0.886 ns on the global-route 
 A clean clone of c23b077 (the same flow inputs) started beside the working build gave the same tree
 database and the same detailed route (``4_cts.odb`` and ``5_2_route.odb`` equal byte for byte); its
 ``5_1_grt.odb`` differed in its bytes with equal logs and an equal DEF.
-That clone was stopped by hand in its ECO stage once the final rounds were written.
+That clone was stopped in its ECO stage once the final rounds were written.
 
 ECO
 ---

@@ -6,7 +6,7 @@ pass_5 is ``make signoff`` in a clean clone of the repository (8 threads), follo
 The clone was taken at commit 58ec9a5 and moved to 1a1d80d during its detailed route; that move
 changes only the own checks' choice of database, the sign-off record and two pending rows, none of
 which the flow reads, so the run is that of 1a1d80d.
-The release run and the views were started by hand once the ECO stage had ended, beside the
+The release run and the views were started separately once the ECO stage had ended, beside the
 sign-off of ``make signoff``; release 1.0 is this state.
 Its flow differs from pass_4's in three fixes: the test_mode net is repaired after the tree with its
 case analysis lifted, each scan output has a port buffer, and the ECO keeps 0.3 ns of setup in

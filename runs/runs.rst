@@ -98,7 +98,7 @@ trial_10b (the flow of f3a9e1c) leaves clock gates on their trunks, and trial_10
 uncommitted change) copies leaf buffers fed from tree buffers.
 pass_10 is make eco and make signoff in a clean clone of 78f2509, the first flow with spare cells
 (pass_10.rst).
-pass_11 is make signoff in a clean clone of eec9dab (pass_11.rst), stopped by hand in its last own
+pass_11 is make signoff in a clean clone of eec9dab (pass_11.rst), stopped in its last own
 check, which then ran again alone.
 pass_12 is make signoff in a clean clone of 25da85c, trial_10c's flow committed (pass_12.rst).
 pass_13 is make signoff in a clean clone of a6b8a10, stopped in the ECO stage (pass_13.rst).
