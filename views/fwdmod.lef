@@ -975,15 +975,15 @@ MACRO fwdmod
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  0 0 1502.545 2105.46 ;
+     RECT  0 0 1503.025 2105.46 ;
     LAYER Metal2 ;
-     RECT  0 0 1502.545 2105.46 ;
+     RECT  0 0 1503.025 2105.46 ;
     LAYER Metal3 ;
-     RECT  0 0 1502.545 2105.46 ;
+     RECT  0 0 1503.025 2105.46 ;
     LAYER Metal4 ;
-     RECT  0 0 1502.545 2105.46 ;
+     RECT  0 0 1503.025 2105.46 ;
     LAYER Metal5 ;
-     RECT  0 0 1502.545 2105.46 ;
+     RECT  0 0 1503.025 2105.46 ;
     LAYER TopMetal1 ;
      RECT  0.000 0.000 30.440 2105.460 ;
      RECT  30.440 0.000 39.720 9.480 ;
@@ -1075,7 +1075,7 @@ MACRO fwdmod
      RECT  1439.720 0.000 1480.440 2105.460 ;
      RECT  1480.440 0.000 1489.720 9.480 ;
      RECT  1480.440 2095.980 1489.720 2105.460 ;
-     RECT  1489.720 0.000 1502.545 2105.460 ;
+     RECT  1489.720 0.000 1503.025 2105.460 ;
   END
 END fwdmod
 END LIBRARY
