@@ -3,7 +3,7 @@ fwdmod,bench_cycles_per_sample,6
 fwdmod,cell_area_um2,1.00771e+06
 fwdmod,core_area_um2,3.09818e+06
 fwdmod,die_area_um2,3.17436e+06
-fwdmod,excepted_endpoints,404
+fwdmod,excepted_endpoints,408
 fwdmod,exceptions,12
 fwdmod,hold_slack_ns,0.044155
 fwdmod,max_delays_ns,33.68
