@@ -54,8 +54,8 @@ The IHP figures are the slower of rise and fall at a clock slew of 0.107 ns and 
 The sky130 macros come with a typical corner only, so their figures are estimates, and the
 sky130 build is synthesized but never timed.
 On IHP the 512x32 leaves about 2 ns of the 8.68 ns cycle for wire, setup and uncertainty, which
-is why the macro clocks are taken from an earlier tap of the tree (0.335 ns ahead of the registers
-on average at slow, run pass_15).
+is why the macro clocks are taken from an earlier tap of the tree (0.403 ns ahead of the registers
+on average at slow, run pass_18).
 
 The pins differ as follows.
 None of them reaches a port of the block, so the chip has no access to the macros' BIST.
@@ -144,11 +144,11 @@ sustained workload (``test=workload``).
 ====================================== ================ ======================================== =============
 Figure                                 Limit            Measured                                 Run
 ====================================== ================ ======================================== =============
-static drop on VDD                     3%               0.32% (3.86 mV)                          pass_15
-static drop on VSS                     3%               0.28% (3.41 mV)                          pass_15
-power on the sustained workload                         69.4 mW, of which 24.3 mW in the clock   pass_15
-                                                        network (about 58 mA from VDD)
-grid current density                   the kit's DC     0.420 of the limit at most               pass_15
+static drop on VDD                     3%               0.22% (2.63 mV)                          pass_18
+static drop on VSS                     3%               0.19% (2.27 mV)                          pass_18
+power on the sustained workload                         68.9 mW, of which 23.8 mW in the clock   pass_18
+                                                        network (about 57 mA from VDD)
+grid current density                   the kit's DC     0.255 of the limit at most               pass_18
                                        limits
 ====================================== ================ ======================================== =============
 
@@ -164,9 +164,9 @@ clk_ring runs at 40 MHz and is asynchronous to clk_core.
 Periods and uncertainties are given in the design plan (Clocks, resets and modes).
 
 The clk_core insertion delay must be 2.7 ns at most, to balance with the framer.
-Run pass_15 (release 1.2) measured 2.675 ns at slow to the latest register (mean 2.255 ns) and
-1.294 ns at fast (``make clock-tree``), 0.025 ns within the limit; release 1.1 (pass_9) measured
-2.694 ns.
+Run pass_18 (release 1.4) measured 2.584 ns at slow to the latest register (mean 2.211 ns) and
+1.154 ns at fast (``make clock-tree``), 0.116 ns within the limit; release 1.2 (pass_15) measured
+2.675 ns and release 1.1 (pass_9) 2.694 ns.
 
 Modes
 ~~~~~
@@ -227,8 +227,8 @@ Port budgets
 
 The budgets are the delays outside the block, from the specification (statement of work,
 Targets, and interface, Ports).
-Each counts from the mean arrival of its clock at the block's registers, which was 2.15 ns for
-clk_core and 1.02 ns for clk_ring at slow in run pass_15.
+Each counts from the mean arrival of its clock at the block's registers, which was 2.11 ns for
+clk_core and 1.01 ns for clk_ring at slow in run pass_18.
 Every input is sampled by a register at its pin and every output comes from a register, with no
 path from an input port to an output port.
 Inputs are driven by sg13g2_buf_2 (the clocks by sg13g2_buf_8), and every output carries 20 fF.
@@ -258,19 +258,22 @@ Release   Content
 ========= ============================================================================================
 1.1       first signed-off layout (commit 0f8caff, run pass_9)
 1.2       spare cells in the base layers, committed views (commit cd2fdd9, run pass_15)
+1.4       FIFO-full decision on the enable in force, laid out anew (commit 62d009a, run pass_18)
 ========= ============================================================================================
 
 Release 1.3 was to add STATUS bit 5, ``out_saturated``, as a metal-only change of the 1.2 database.
 It was not made, and no part carries it (saturation flag change).
 
-The next release, 1.4, is not made yet.
-Its RTL changes the spreader so that the FIFO-full decision of the symbol input takes the enable bit
-of the frequency word in force (interface, Symbol input), and it is laid out anew on the outline,
+Release 1.4 changes the spreader so that the FIFO-full decision of the symbol input takes the enable
+bit of the frequency word in force (interface, Symbol input), and it is laid out anew on the outline,
 pins, floorplan and spare-cluster grid of release 1.2.
-The first layout of that RTL (run pass_17) gave an abstract, a pin table and a spare map equal byte
-for byte to those of release 1.2, and new timing models.
+Its pin table and spare map are equal byte for byte to those of release 1.2; its abstract differs only
+in the east edge of the routing obstruction on Metal1 to Metal5 and TopMetal1 (1503.025 um against
+1502.545 um from the west edge, inside the die's 1507.68 um), and the four timing models are new.
+The chip therefore takes release 1.4's GDS, netlists, parasitics and timing models; its floorplan,
+pin connections and supply straps stay as for release 1.2.
 Parts built from release 1.2 or earlier, on either kit, take the enable of the last slot that a user ran
-since core reset for the FIFO-full decision, so they differ from the current RTL where a user's enable
+since core reset for the FIFO-full decision, so they differ from release 1.4 where a user's enable
 was written since then and its slot has not run: an active, enabled user that has not run discards the
 words for its full FIFO, and a user disabled while the bank is stopped holds ``sym_ready`` low until its
 slot runs again.
@@ -289,11 +292,11 @@ With that default the flow runs first, and with any other database it does not.
 The files that the chip top reads (the abstract, the four timing models and the pin table) and the
 spare map are committed under ``views/``, as ``make handoff-update`` copied them from the run named
 below; ``make signoff`` builds them again and sign-off's rebuilt check compares the two.
-The committed views were copied from run pass_14, ``make signoff`` of commit 035cf0a, and they are
-the views of release 1.2: commit cd2fdd9, run pass_15 (``make signoff`` in a clean clone, SIGNOFF
-PASS), whose ``make views`` wrote them again equal byte for byte and whose rebuilt check passed
-(README, Releases); every figure in this section is of those views and of pass_15's database.
-Release 1.1 is commit 0f8caff, run pass_9.
+The committed views were copied from run pass_18 (``make handoff-update`` on its final database),
+and they are the views of release 1.4: commit 62d009a, run pass_18 (``make signoff`` in a clean clone,
+SIGNOFF PASS), whose rebuilt check found them equal to the ones that it built (README, Releases);
+every figure in this section is of those views and of pass_18's database unless it names another run.
+Release 1.2 is commit cd2fdd9, run pass_15; release 1.1 is commit 0f8caff, run pass_9.
 
 ===================================== ==================================================================
 File                                  Contents
@@ -441,11 +444,11 @@ A chip without that tool can use the written constraints of each model, in which
 pins are already resolved.
 They carry no driving cell on the clock ports and belong to one corner each.
 
-Figures of pass_15
+Figures of pass_18
 ~~~~~~~~~~~~~~~~~~
 
-The views of run pass_15 (equal to pass_14's) as ``scripts/views/figures.py`` printed them (times in
-ns, capacitance in fF).
+The views of run pass_18 as ``scripts/views/figures.py`` printed them (times in ns, capacitance in
+fF).
 The framer balances its clock against the insertion delays of the model; sign-off's latest register
 arrival with the 5% late derate is given in the README.
 
@@ -454,23 +457,23 @@ Worst port slack against the SDC budgets, extracted parasitics and OCV derates (
 ===== ======= ========= ========== ========== ========= =========
 mode  ports   direction setup slow setup fast hold slow hold fast
 ===== ======= ========= ========== ========== ========= =========
-func  epoch_* input     2.436      3.201      0.625     0.214
-func  out_*   output    3.627      4.465      0.509     0.155
-func  ring_*  input     11.180     12.493     0.420     0.097
-func  ring_*  output    11.596     12.636     0.866     0.310
-func  rst_*   input     5.560      7.361      none      none
-func  scan_*  input     3.361      5.185      0.540     0.118
-func  sym_*   input     3.169      3.995      0.319     0.105
-func  sym_*   output    2.963      3.953      1.249     0.423
-shift epoch_* input     28.465     29.226     0.617     0.209
-shift out_*   output    28.438     29.280     0.517     0.159
-shift ring_*  input     27.243     28.784     0.662     0.215
-shift ring_*  output    28.432     29.291     0.543     0.159
-shift rst_*   input     22.401     27.095     0.688     0.209
-shift scan_*  input     28.175     29.125     0.533     0.114
-shift scan_*  output    28.171     29.129     0.642     0.207
-shift sym_*   input     28.398     29.219     0.311     0.101
-shift sym_*   output    28.174     29.168     1.257     0.427
+func  epoch_* input     2.551      3.267      0.525     0.153
+func  out_*   output    3.589      4.427      0.550     0.165
+func  ring_*  input     11.918     12.750     0.414     0.105
+func  ring_*  output    11.390     12.580     0.793     0.281
+func  rst_*   input     5.810      7.453      none      none
+func  scan_*  input     3.306      5.176      0.306     0.083
+func  sym_*   input     3.088      3.963      0.280     0.087
+func  sym_*   output    3.035      3.977      1.180     0.402
+shift epoch_* input     28.581     29.291     0.517     0.149
+shift out_*   output    28.399     29.243     0.559     0.169
+shift ring_*  input     28.010     29.056     0.633     0.213
+shift ring_*  output    28.198     29.221     0.496     0.140
+shift rst_*   input     23.123     27.378     0.537     0.159
+shift scan_*  input     28.121     29.116     0.297     0.079
+shift scan_*  output    27.910     29.102     0.580     0.193
+shift sym_*   input     28.317     29.187     0.271     0.083
+shift sym_*   output    28.246     29.193     1.189     0.407
 ===== ======= ========= ========== ========== ========= =========
 
 Input setup and hold at the block pins (ns, worst pin and edge of the group)
@@ -478,18 +481,18 @@ Input setup and hold at the block pins (ns, worst pin and edge of the group)
 ===== ======= ======== ========== ========== ========= =========
 mode  group   clock    setup slow setup fast hold slow hold fast
 ===== ======= ======== ========== ========== ========= =========
-func  epoch_* clk_core -0.966     -0.502     1.124     0.559
-func  ring_*  clk_ring 1.005      0.258      0.283     0.218
-func  rst_*   clk_core -0.982     -0.512     none      none
-func  rst_*   clk_ring 0.023      -0.101     none      none
-func  scan_*  clk_core -0.795     -0.423     1.205     0.651
-func  scan_*  clk_ring 0.146      -0.055     0.035     0.117
-func  sym_*   clk_core -0.904     -0.497     1.446     0.671
-shift epoch_* clk_core -0.966     -0.502     1.124     0.559
-shift ring_*  clk_core 0.200      -0.080     1.088     0.557
-shift rst_*   clk_core 4.805      1.523      1.050     0.558
-shift scan_*  clk_core -0.659     -0.394     1.205     0.651
-shift sym_*   clk_core -0.904     -0.497     1.446     0.671
+func  epoch_* clk_core -1.042     -0.540     1.190     0.596
+func  ring_*  clk_ring 0.317      0.023      0.289     0.207
+func  rst_*   clk_core -0.725     -0.421     none      none
+func  rst_*   clk_ring 0.272      -0.005     none      none
+func  scan_*  clk_core -0.758     -0.409     1.425     0.672
+func  scan_*  clk_ring 0.222      -0.032     -0.037    0.100
+func  sym_*   clk_core -0.787     -0.439     1.451     0.667
+shift epoch_* clk_core -1.042     -0.540     1.190     0.596
+shift ring_*  clk_core -0.474     -0.305     1.081     0.536
+shift rst_*   clk_core 4.169      1.287      1.174     0.588
+shift scan_*  clk_core -0.569     -0.360     1.425     0.672
+shift sym_*   clk_core -0.787     -0.439     1.451     0.667
 ===== ======= ======== ========== ========== ========= =========
 
 Clock to output with the SDC's port load, propagated clocks (ns, slowest at slow, fastest at fast)
@@ -497,13 +500,13 @@ Clock to output with the SDC's port load, propagated clocks (ns, slowest at slow
 ===== ====== ======== ========= =================== ===================
 mode  group  clock    load (fF) slowest pin at slow fastest pin at fast
 ===== ====== ======== ========= =================== ===================
-func  out_*  clk_core 20        3.251               1.135
-func  ring_* clk_ring 20        2.450               0.795
-func  sym_*  clk_core 20        3.505               1.419
-shift out_*  clk_core 20        3.250               1.135
-shift ring_* clk_core 20        3.255               1.134
-shift scan_* clk_core 20        3.508               1.187
-shift sym_*  clk_core 20        3.505               1.419
+func  out_*  clk_core 20        3.251               1.120
+func  ring_* clk_ring 20        2.651               0.761
+func  sym_*  clk_core 20        3.400               1.372
+shift out_*  clk_core 20        3.251               1.120
+shift ring_* clk_core 20        3.442               1.090
+shift scan_* clk_core 20        3.721               1.148
+shift sym_*  clk_core 20        3.400               1.372
 ===== ====== ======== ========= =================== ===================
 
 Clock insertion delay in the func model, rising edge, without OCV derates (ns)
@@ -511,28 +514,28 @@ Clock insertion delay in the func model, rising edge, without OCV derates (ns)
 ======== =========== =========== =========== ===========
 clock    min at slow max at slow min at fast max at fast
 ======== =========== =========== =========== ===========
-clk_core 1.585       2.418       0.708       1.197
-clk_ring 0.847       1.096       0.397       0.514
+clk_core 1.502       2.343       0.649       1.064
+clk_ring 0.837       1.081       0.394       0.500
 ======== =========== =========== =========== ===========
 
 Pin capacitance with the block's own wire, func model (fF)
 
-========= ========= ===== ================= =================
-pins      direction count at slow           at fast
-========= ========= ===== ================= =================
-clk_core  input     1     128.200           112.500
-clk_ring  input     1     194.500           153.900
-epoch_*   input     1     156.900           124.200
-out_*     output    33    36.900 to 153.800 29.000 to 120.900
-ring_*    input     10    94.400 to 173.300 74.900 to 137.000
-ring_*    output    10    9.900 to 140.800  7.800 to 110.700
-rst_*     input     2     3.300 to 4.100    3.400 to 4.000
-scan_*    input     9     3.100 to 66.000   2.900 to 52.900
-scan_*    output    8     1.300 to 2.800    1.000 to 2.200
-sym_*     input     38    3.100 to 46.300   3.300 to 37.400
-sym_*     output    1     2.700             2.100
-test_mode input     1     91.000            74.500
-========= ========= ===== ================= =================
+========= ========= ===== ================== =================
+pins      direction count at slow            at fast
+========= ========= ===== ================== =================
+clk_core  input     1     114.900            102.000
+clk_ring  input     1     187.600            148.600
+epoch_*   input     1     141.200            111.900
+out_*     output    33    38.100 to 164.600  29.900 to 129.400
+ring_*    input     10    5.200 to 243.400   4.900 to 192.200
+ring_*    output    10    100.600 to 194.800 79.000 to 153.000
+rst_*     input     2     36.900 to 186.100  30.000 to 147.200
+scan_*    input     9     3.100 to 43.200    2.900 to 34.700
+scan_*    output    8     1.300 to 4.900     1.100 to 3.800
+sym_*     input     38    3.300 to 41.100    3.400 to 33.200
+sym_*     output    1     2.000              1.600
+test_mode input     1     326.400            258.600
+========= ========= ===== ================== =================
 
 Pins without a timing arc in a model
 

@@ -617,35 +617,41 @@ connected to the design's nets; no cell is added, removed, moved or resized.
 Only the changed nets are routed, the tie nets that lost a load among them, while every other wire is
 held, and the result is compared with the release by sign-off's frozen check, keeping the base
 layers, pins, pin order and outline.
-The run records give the dry run of such a change on release 1.2.
+The run records give the dry run of such a change on release 1.2, which passed, and on release
+1.4, whose route left 3 Metal2 violations beside the chosen cluster (Open items).
 
 Open items
 ~~~~~~~~~~
 
-The clk_core insertion delay meets its 2.7 ns target with 0.025 ns in hand (2.675 ns at slow in runs
-pass_14 and pass_15, release 1.2, against 2.643 ns in pass_8, 2.694 ns in pass_9 and 2.722 ns in
-pass_11), so the margin of pass_8 is not regained.
-The latest registers, u_history/slot_written[*], hang on five leaf buffers above the macro column
-whose parent, a level-6 buffer of the tree, was legalized into the macro channel 694 um away; that
-leg and the leaf buffers' slow input edge take 0.58 ns, against about 0.2 ns on a short leg
-(runs/trials_11.rst).
-Neither moving that buffer to its loads nor handing its loads to its siblings above the macro column
-gained at global route, since the climb from the channel is then paid on the level above.
-The ECO adds 0.067 ns to the same register with the wires of its clock path nearly unchanged: the
-tree's double-spacing rule is taken off for the ECO's routes, which then lay signal wires at the
-default spacing beside clock wires (220 um on each side of one trunk net in pass_14).
-Open measures: a tap of its own on the trunk for the branch above the macro column, and clock wires
-whose spacing the ECO's routes keep.
+The clk_core insertion delay meets its 2.7 ns target with 0.116 ns in hand (2.584 ns at slow in run
+pass_18, release 1.4, against 2.675 ns in release 1.2 and 2.997 ns in pass_17, the first layout of the
+current RTL).
+Its latest registers are now u_cfg_regs/active[*], behind the ACTIVE register's clock gate; the
+routed base read the same 2.584 ns on the ECO's first extraction, so the ECO added nothing there.
+The legs that crossed from one memory channel to another (pass_17's input-buffer channel, release
+1.2's leaves above the macro column) now start from a buffer among their loads (Clock tree); the
+history region, where the moved buffers put the crossing on the levels above, held the latest
+registers at the first global route of the trials (2.738 ns against a mean of 2.323 ns in trial_18d,
+runs/trials_18.rst).
+The ECO's routes still lay signal wire at the default spacing beside clock wires once the tree's
+double-spacing rule is taken off (220 um on each side of one trunk net in pass_14); clock wires whose
+spacing the ECO's routes keep remain an open measure.
 
-The paths from ``u_spreader/seed_user[*]`` into ``u_cfg_regs`` and the spreader run through chains
-of sg13g2_buf_1 and sg13g2_buf_2 fanout buffers that the repairs built at placement (ten on the worst
-of them in pass_11, +0.370 ns at slow; in pass_14 and pass_15 the worst setup path of the design, +0.293 ns at
-slow, runs from seed_user[1] through seven of them, with up to 1.0 ns of slew, into the spreader's
-state memory); rebuilding them as balanced trees was not tried.
+The fanout paths of the control registers run through chains of sg13g2_buf_1 and sg13g2_buf_2
+buffers that the repairs built at placement (ten on the worst of them in pass_11, +0.370 ns at slow;
+in pass_15 the worst setup path of the design, +0.293 ns, ran from ``u_spreader/seed_user[1]``
+through seven of them into the spreader's state memory; in pass_18, +0.223 ns, it runs from
+``u_frame_seq/lead`` through six of them, with up to 0.9 ns of slew, into the enable of the clock
+gate of ``u_cfg_regs/g_seed[4]``); rebuilding them as balanced trees was not tried.
 
-The static IR drop rose from 0.27% in pass_9 to 0.32% in pass_15 (3% allowed): the worst point lies
-in the macro channel at y = 1,126 um among 16 clock buffers within 120 x 60 um, six of them the
-macros' own clock buffers beside their taps; spreading them was not tried.
+The static IR drop fell to 0.22% in pass_18 (0.32% in pass_15, 0.27% in pass_9; 3% allowed), once the
+moved tree buffers left the macro channel at y = 1,126 um where 16 clock buffers stood within
+120 x 60 um in pass_15; the worst point of VDD is still in that channel, at clkbuf_leaf_126 (985,
+1,133) um.
+
+The dry run of a metal-only change on release 1.4 (``make spare-dry-run`` on run pass_18) left two
+Metal2 shorts between a new net and a held net and one spacing between two tie nets at cluster
+spare_1_3, with every other wire held; the cause was not looked into (runs/pass_18.rst).
 
 The abstract carries no antenna figures, and 51 of the 63 input ports reach cell inputs with no
 antenna diode (pass_14): the integration notes (Abstract) ask the chip top for a diode beside each

@@ -64,6 +64,11 @@ sat_1     53e6695 1.3  sign-off     +0.293     0          +0.044   0     0      
 pass_16   53e6695      sign-off     +0.293     0          +0.044   0     0            1.008     62,938  56.8%
 pass_17   04f71b9      sign-off     +0.309     0          -0.067   0     0            1.012     63,287  57.0%
 trial_17a 04f71b9      sign-off     +0.309     0          +0.052   0     0            1.012     63,292  57.0%
+trial_18a 04f71b9      clock tree   +0.005     0          +0.051   --    not routed   --        --      --
+trial_18b 04f71b9      clock tree   +0.005     0          +0.051   --    not routed   --        --      --
+trial_18c 04f71b9      clock tree   +0.005     0          +0.050   --    not routed   --        --      --
+trial_18d 04f71b9      clock tree   +0.005     0          +0.049   --    not routed   --        --      --
+pass_18   04f71b9      sign-off     +0.223     0          +0.050   0     0            1.010     63,134  56.9%
 ========= ============ ============ ========== ========== ======== ===== ============ ========= ======= ===========
 
 2fa548b+ is a working copy between 2fa548b and 670aa14, with the first fixes of place_1.
@@ -120,6 +125,12 @@ pass_17 is the first layout of the current RTL, make eco sky130 with the flow of
 working build and then sign-off with --record (pass_17.rst): hold missed at three scan inputs, slew at
 two SRAM pins, and the insertion delay its limit (2.997 ns); trial_17a is the ECO stage's three final
 rounds of a559f2c on pass_17's routed database, which met hold and slew (pass_17.rst).
+trial_18a to trial_18d rebuild pass_17's clock tree from its placement with tree buffers moved among
+their loads across the memories, each judged at a first global route (trials_18.rst); trial_18d is
+taken (8f33c96).
+pass_18 is release 1.4: make eco sky130 of 8f33c96 in a clean clone, then make signoff there at
+62d009a, which adds the views and the record, beside signoff run --release (pass_18.rst with
+pass_18_paths.rst): SIGNOFF PASS with every own check passing.
 eco_2 is the ECO stage of a664320 on pass_2's routed database; (1) marks a sign-off of the layout and
 timing checks alone.
 A run of a664320 from synthesis (pass_3) stopped at global route, where repair_design inside the
@@ -140,6 +151,7 @@ small top), pass_12.rst, pass_13.rst, pass_14.rst with pass_14_paths.rst, trials
 (trial_11a to trial_11c and the insertion-delay trace of pass_14), and pass_15.rst (release 1.2)
 with pass_15_paths.rst, trials_sat.rst (sat_t1 to sat_t9) and sat_1.rst (the release 1.3 change, with
 the pictures sat_1.png, its changed nets in cyan, and sat_1_route.png), pass_16.rst, pass_17.rst
-(with trial_17a and the pictures pass_17.png and pass_17_route.png of trial_17a's database), and
-spec_probe.rst (the RTL's cycle facts for the documents);
+(with trial_17a and the pictures pass_17.png and pass_17_route.png of trial_17a's database),
+trials_18.rst (trial_18a to trial_18d), pass_18.rst (release 1.4) with pass_18_paths.rst and the
+pictures pass_18.png and pass_18_route.png, and spec_probe.rst (the RTL's cycle facts for the documents);
 the own checks' failing inputs are in checks.rst.

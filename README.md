@@ -11,55 +11,43 @@ It is the IHP SG13G2 second source of a sky130 part.
 The same RTL builds for both kits, and only the memory and clock-cell wrappers differ
 (`KIT=ihp` or `KIT=sky130`).
 
-![routed design](runs/pass_15.png)
+![routed design](runs/pass_18.png)
 
-The picture is the database of run pass_15, release 1.2, with north up and fill cells left out.
+The picture is the database of run pass_18, release 1.4, with north up and fill cells left out.
 The symbol bus enters the west edge at the south and the composite bus leaves it at the north.
 The macro column stands against the east edge, with the memories' wrappers in the channels
 between the pairs; shading is cell density, orange outlines are the soft blockages at the channel
 mouths, and the magenta marks are the 48 spare clusters.
-runs/pass_15_route.png shows the routed signal wire of the same database against track capacity.
+runs/pass_18_route.png shows the routed signal wire of the same database against track capacity.
 
 ## Status
 
-Release 1.2 (commit cd2fdd9, run pass_15) is signed off: one `make signoff` in a clean clone of
-that commit gave SIGNOFF PASS (32 passed; frozen and levels not applicable) with every own check
-passing, and `signoff run --release` on its database gave SIGNOFF PASS (runs/pass_15.rst).
-It carries 816 spare cells in its base layers for metal-only changes (design plan, Spare cells), an
-abstract whose TopMetal1 supply straps are pins, and committed hand-off views under views/, which
-sign-off's rebuilt check found equal to the ones that the run built.
-pass_15 repeated pass_14, the run whose views and sign-off record it compared, to the byte in its
-final database.
-A metal-only change was rehearsed on that database (scripts/spare_eco/dry_run.sh, which
-`make spare-dry-run` runs on the checkout's final database): one spare flop and two spare gates
-connected, 10 nets routed with every other wire held, and sign-off's frozen check passed with no
-cell added, removed or moved, no other wire moved, and DRC and LVS passing (runs/spare_dry_run.rst).
-The clk_core insertion delay meets its 2.7 ns limit with 0.025 ns in hand (2.675 ns), less than the
-0.057 ns of pass_8; the cause is traced (runs/trials_11.rst) and the item stays open in
-signoff/pending (insertion-margin).
-Against release 1.1, setup at slow fell from +0.419 to +0.293 ns (the fanout chains from the
-spreader's seed registers, design plan, Open items) and the static IR drop rose from 0.27% to 0.32%
-(clock buffers crowded in one macro channel); both stand in signoff/pending (setup-margin,
-ir-margin), and hold, clock-pin slew and current density improved.
-The tool fault of the ECO's router stands in signoff/pending under a 'tool:' reason, as in 1.1.
-The RTL was frozen at commit 53e6695 with the outline below (design plan, RTL freeze).
+Release 1.4 (commit 62d009a, run pass_18) is signed off: `make signoff` in a clean clone gave
+SIGNOFF PASS (32 passed; frozen and levels not applicable) with every own check passing, and
+`signoff run --release` on its database gave SIGNOFF PASS (runs/pass_18.rst).
+The clone built the flow at commit 8f33c96 and ran sign-off at 62d009a, which adds the views and the
+sign-off record that it compares and changes no flow input; sign-off's rebuilt check found the
+committed views equal to the ones that the run built.
 
-The current RTL is that of release 1.2 with one change, for failing tests of the symbol input: the
-FIFO-full decision takes the enable bit of the frequency word in force (interface, Symbol input).
-Release 1.4, which carries it, is not made yet.
-Its first layout, run pass_17 (`make eco sky130` with the flow of commit 2675be4 in the working build, then
-`signoff run --record` and the own checks), did not sign off (runs/pass_17.rst):
-sign-off failed on hold at fast (scan_in[3] to [5] into gated seed registers, -0.063 ns at worst),
-on slew at two SRAM enable pins (0.5972 ns against 0.5952), on the committed views (release 1.2's),
-and on LVS, whose layout extraction stopped in Magic because the run was started with HOME unset
-(the Makefile now sets it); setup at slow was +0.309 ns and every other check passed.
-The clk_core insertion delay is 2.997 ns at slow, over the 2.7 ns limit: one level-6 buffer of the
-register tree stands about 600 um from the five leaves that it drives beside the symbol buffer's SRAM
-(signoff/pending, insertion-delay).
-The ECO stage now ends with three rounds for the hold and slew misses; run on pass_17's routed
-database (trial_17a, runs/pass_17.rst) they left sign-off's slack and electrical checks passing (setup
-+0.309 ns, hold +0.052 ns at fast in both modes), and the clock tree is still to be mended before
-the release run.
+Release 1.4 carries the current RTL: against release 1.2 the FIFO-full decision of the symbol input
+takes the enable bit of the frequency word in force (interface, Symbol input).
+It is laid out anew on release 1.2's outline, pins, floorplan and spare-cluster grid; its pin table
+and spare map equal release 1.2's, its abstract differs only in the extent of its routing
+obstruction, and its timing models are new (integration notes, Releases).
+Tree buffers that the tree builder left across a memory from all of their loads now move among them
+(design plan, Clock tree; runs/trials_18.rst), and the clk_core insertion delay is 2.584 ns at slow,
+0.116 ns within its 2.7 ns limit, against 2.675 ns in release 1.2 and 2.997 ns in pass_17, the first
+layout of this RTL.
+Against release 1.2, setup at slow fell from +0.293 to +0.223 ns (signoff/pending, setup-margin),
+the static IR drop fell from 0.32% to 0.22%, and the clock-pin slew at typical rose from 56.1 to
+100.6 ps (limit 150 ps).
+The tool fault of the ECO's router stands in signoff/pending under a 'tool:' reason, as in 1.2, and
+so does Magic's stop with HOME unset, for which the Makefile sets HOME.
+The RTL was frozen at commit 53e6695 with the outline below (design plan, RTL freeze); the RTL change
+of release 1.4 came after the freeze, from failing tests of the symbol input.
+The metal-only change was rehearsed on release 1.2's database (runs/spare_dry_run.rst); on release
+1.4's, the same rehearsal (`make spare-dry-run`) left 3 Metal2 violations after its detailed route at
+the cluster that it chose (signoff/pending, spare-dry-run-1.4).
 The saturation flag change of release 1.3 was not made and has left the build (eco/README.rst).
 
 ## Releases
@@ -69,35 +57,36 @@ The saturation flag change of release 1.3 was not made and has left the build (e
 | 1.0 | 1a1d80d (records 4b61657) | pass_5, `make signoff` in a clean clone | SIGNOFF FAIL, 28 passed: hold -0.064 ns at fast, 2 slew pins, insertion 2.717 ns | first full flow with the ECO stage |
 | 1.1 | 0f8caff (flow of f33c38a) | pass_9, `make signoff` in a clean clone of f33c38a, started again at 0f8caff | SIGNOFF PASS, 31 passed, every own check passing; `--release` PASS | ECO routes only the nets it changes, electrical round, scan chains ordered by clock leaf |
 | 1.2 | cd2fdd9 (flow of 035cf0a; views and record of pass_14) | pass_15, `make signoff` in a clean clone of cd2fdd9 | SIGNOFF PASS, 32 passed, every own check passing; `--release` PASS | spare cells, clock gates left on their trunks, tree buffers copied in place of split levels, function-mode hold round on the final wires, abstract with TopMetal1 pins, committed views |
+| 1.4 | 62d009a (flow of 8f33c96; views and record of pass_18) | pass_18, `make signoff` in a clean clone of 8f33c96, started again at 62d009a | SIGNOFF PASS, 32 passed, every own check passing; `--release` PASS | FIFO-full decision on the enable in force (RTL), tree buffers moved among their loads across the memories, complete global route after each incremental one, ECO rounds for slew at the macro inputs and for hold at the fast corner alone |
 
 Releases are named by commit; a tag may stand beside a commit but is not the record.
 
 ## Targets
 
-The figures of release 1.2, run pass_15 (`make signoff` in a clean clone of commit cd2fdd9):
+The figures of release 1.4, run pass_18 (`make signoff` in a clean clone, sign-off at commit 62d009a):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.293 ns | pass_15 (sign-off) |
-| hold at slow, typical and fast, both modes | 0 or more | +0.044 ns (function, fast), +0.051 ns (shift, fast) | pass_15 (sign-off) |
-| clk_ring and clk_scan setup | 0 or more | met | pass_15 (sign-off) |
-| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 58.2 fF of 64 at an SRAM output at slow | pass_15 (sign-off) |
-| clock-pin slew at typical | 150 ps | 56.1 ps at most | pass_15 (sign-off) |
+| clk_core setup at slow, 5% OCV, 260 ps | 0 or more | +0.223 ns | pass_18 (sign-off) |
+| hold at slow, typical and fast, both modes | 0 or more | +0.050 ns (function, fast), +0.051 ns (shift, fast) | pass_18 (sign-off) |
+| clk_ring and clk_scan setup | 0 or more | met | pass_18 (sign-off) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | no pin over; worst 0.535 ns of 0.595 at an SRAM enable at slow | pass_18 (sign-off) |
+| clock-pin slew at typical | 150 ps | 100.6 ps at most | pass_18 (sign-off) |
 | throughput | 6 cycles a sample at most | 6 cycles a sample | bench, test=workload |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_15 (sign-off) |
-| planned size | about 31,000 placed cells | 62,938 cells after routing, 816 spares among them, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_15 (sign-off) |
-| utilization | 53% at the start | 56.8% after routing | pass_15 (sign-off) |
-| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_15 |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_15 (sign-off) |
-| clk_core insertion delay | 2.7 ns at most | 2.675 ns at slow (mean 2.255 ns, skew 0.686 ns), 1.294 ns at fast | pass_15, make clock-tree |
-| macros ahead of the registers | about 0.4 ns | 0.335 ns on average at slow | pass_15, make clock-tree |
-| static IR drop | 3% a rail | 0.32% (3.86 mV) on the workload's power | pass_15 (sign-off) |
-| DC current density of the grid | the kit's limits | 0.420 of the limit at most | pass_15, make current-density |
-| power on the sustained workload | | 69.4 mW | pass_15 (sign-off) |
-| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_15, make scan-shift |
-| no control output unknown after reset | none | RTL and final netlist pass | pass_15, make reset-state |
-| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_15, make sky130-compare |
-| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_15, make sky130-counts |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.3% of branches; 96.7% of mutants, 90% in control | pass_18 (sign-off) |
+| planned size | about 31,000 placed cells | 63,134 cells after routing, 816 spares among them, fill left out (the plan's size corrected to about 55,000 synthesized) | pass_18 (sign-off) |
+| utilization | 53% at the start | 56.9% after routing | pass_18, make utilization |
+| outline | 1.4:1, long edge west, fixed at RTL freeze | core 1487.52 x 2082.78 um, die 1507.68 x 2105.46 um | pass_18 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no DRC, antenna or LVS error | pass_18 (sign-off) |
+| clk_core insertion delay | 2.7 ns at most | 2.584 ns at slow (mean 2.211 ns, skew 0.639 ns), 1.154 ns at fast | pass_18, make clock-tree |
+| macros ahead of the registers | about 0.4 ns | 0.403 ns on average at slow | pass_18, make clock-tree |
+| static IR drop | 3% a rail | 0.22% (2.63 mV) on the workload's power | pass_18 (sign-off) |
+| DC current density of the grid | the kit's limits | 0.255 of the limit at most | pass_18, make current-density |
+| power on the sustained workload | | 68.9 mW | pass_18 (sign-off) |
+| scan shift through every chain | all chains | 8 chains pass (6,523 flops, 1,035 shifts) | pass_18, make scan-shift |
+| no control output unknown after reset | none | RTL and final netlist pass | pass_18, make reset-state |
+| bit-identical output with the sky130 netlist | cycle for cycle | equal over 39,131 core and 13,581 ring cycles of the workload | pass_18, make sky130-compare |
+| equal flop and clock-gate counts before scan | equal | 6,523 flops and 56 clock gates in both | pass_18, make sky130-counts |
 
 Figures come from the runs named, recorded in runs/runs.rst.
 
@@ -141,7 +130,7 @@ targets (`make check-floorplan`) and `signoff run --early` on the placed databas
 `make signoff` rebuilds the design from a clean checkout to GDS (`make finish`, results in
 build/ihp), synthesizes the sky130 reference, runs the whole sign-off and then the project's own
 checks, and passes only on SIGNOFF PASS with every own check passing.
-It takes about two and a quarter hours on eight threads (pass_15, in a clean clone: 1 h 23 min to the end of the ECO stage, then 50 min for the sky130 reference, sign-off and the own checks).
+It takes about four hours on eight threads (pass_18, in a clean clone: 2 h 41 min to the end of the ECO stage and the sky130 reference, then 1 h 9 min for sign-off and the own checks).
 The own checks are also targets of their own:
 
 | Target | Check |
@@ -160,9 +149,10 @@ them and stops if one has moved or changed.
 Stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (GDS), and `make eco`, the
 repair on the routed database with parasitics extracted as sign-off extracts them, as the flow
 variant eco, which sign-off and the own checks read.
-It runs five rounds (hold in shift; slew, capacitance, setup and hold in function mode; drivers sized
+It runs eight rounds (hold in shift; slew, capacitance, setup and hold in function mode; drivers sized
 or buffered from their nets' routed length; hold in function mode and then in shift on the final
-wires), and each round routes
+wires; stronger drivers for macro inputs within 5% of the slew limit; hold in function mode and in
+shift with the fast corner alone), and each round routes
 only the nets that it changed, with antenna rounds, and keeps the other wires, the clock tree's
 among them, bar a few that the router moves beside the changed nets.
 Each round extracts in an OpenROAD process of its own, since the detailed router misreads wires that
