@@ -6,7 +6,7 @@ inside, and sits beside the framing block, one instance per chip.
 It is the second source of a sky130 part that stays in production.
 Both parts are built from the same RTL, and only the memory and clock-cell wrappers differ, chosen
 by the build variable ``KIT`` (``rtl/ihp`` or ``rtl/sky130``).
-The block is not yet signed off, so every measured figure below names the run that made it
+Release 1.4 is signed off (Releases), and every measured figure below names the run that made it
 (the table of runs).
 
 Kit mapping

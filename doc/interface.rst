@@ -61,6 +61,8 @@ When the word that must wait is taken at edge *T*, ``sym_ready`` falls at edge *
 word is taken at that edge and waits too.
 After the pop that makes room, in cycle 3\ *u* + 1 of the user's slot, ``sym_ready`` rises at edge
 3\ *u* + 3, and the next word is taken at edge 3\ *u* + 4.
+If a second word still waits after that pop, ``sym_ready`` falls again at edge 3\ *u* + 4, and the
+word taken at that edge waits with it.
 
 ====================================== ==================================================
 Case                                   Outcome
@@ -151,8 +153,11 @@ Bits   Meaning
 Acceptance is judged when byte 1 passes.
 A packet is busy while an earlier transfer is outstanding, from the request until its
 acknowledge has dropped.
-A completion is held back while a packet for this node passes, from its byte 0 to its byte 11 or,
-for a short packet, to the next first byte, so such a packet is busy.
+A completion that falls at the second clk_ring edge after the one that samples byte 0 of a packet
+for this node, or later, is held back while that packet passes, so the packet is busy.
+It then takes place at the second clk_ring edge after the one that samples byte 11 or, for a short
+packet, the next first byte, unless that byte starts another packet for this node, which holds it
+back in turn.
 A busy or core-in-reset packet is not executed.
 A short packet is never executed either, whatever its byte 1 reported, so a sender repeats a packet
 that comes back short.
