@@ -18,7 +18,7 @@ PYTHON ?= python3
 .PHONY: test model-test cases lanes-check bench ci ci-flow early sky130 signoff spare-dry-run clean
 
 # the test command of the project
-test: model-test cases lanes-check bench
+test: model-test cases lanes-check bench sky130-bench sky130-bench-bad
 
 model-test:
 	$(PYTHON) model/test_model.py

@@ -53,6 +53,9 @@ sky130_sram_1kbyte_1rw1r_32x256_8     falling (clk0/1)    0.39 ns        TT_1p8V
 The IHP figures are the slower of rise and fall at a clock slew of 0.107 ns and a load of 10 fF.
 The sky130 macros come with a typical corner only, so their figures are estimates, and the
 sky130 build is synthesized but never timed.
+Its RTL, with the macros' models from the kit, passes every run of the top-level bench
+(``make sky130-bench``, part of the test command), and its netlist gives the IHP netlist's output
+on the sustained workload (``make sky130-compare``).
 On IHP the 512x32 leaves about 2 ns of the 8.68 ns cycle for wire, setup and uncertainty, which
 is why the macro clocks are taken from an earlier tap of the tree (0.403 ns ahead of the registers
 on average at slow, run pass_18).

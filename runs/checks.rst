@@ -51,6 +51,13 @@ sky130-compare        a trace with one out_q bit flipped              first core
 sky130-compare        a sky130 netlist with one nand2 made a nor2     the bench fails; first core difference at cycle
                       (lane 0 coefficient bit)                        13,224 (out_i fff6 against 0000)
 sky130-compare        a truncated log, a log without the trace        no BENCH PASS and the first missing line; FAIL
+sky130-bench          tests/faults/sky130_macro_shape.patch (the      %Error-USERFATAL: mem_2p: no sky130 two-port macro
+                      256 x 32 macro chosen for BITS != 32)           has this WORDS and BITS; the bench does not build
+sky130-bench          tests/faults/sky130_read_capture.patch (the     test=workload fails: sample 5 out_q 0000, expected
+                      read register loaded when no read is pending)   ffff
+sky130-bench          the macro models' folder missing                FAIL: no model ..._32x512_8.v
+sky130-bench-bad      a comment-only patch; a patch whose context is  MISSED for the first, does not apply for the
+                      not in the RTL                                  second; 2 caught, 2 missed, non-zero exit
 check_placed          a spare flop clocked from a data net            unconstrained or unclocked: spare_2_6_flop0/CLK;
                       (pass_10's placement)                           86 unclocked register pins, 85 of them spare flops
 check_floorplan       the same, with one spare PLACED, one moved      1 flops are not scan flops; spare spare_0_0_inv0 is
@@ -85,6 +92,13 @@ Known weaknesses
   idle edge shows as random values, not as X. The cell models are derived copies with the timing
   checks removed and 10 ps on every flop and latch output, written under build/.
   Random start states fill each memory with one value in every word.
+- sky130-bench runs Verilator from a zero start, as sign-off's bench does. From random starts
+  (+verilator+rand+reset+2) test=ring reads nonzero ACTIVE and SEED reset values for some seeds,
+  on the IHP build of the RTL as on the sky130 one: the RTL's asynchronous resets act only on an
+  edge, so a reset synchronizer output that starts low never resets the flops behind a closed
+  clock gate. The bench on the netlists is not affected in this way, since sign-off's gate
+  simulation runs them from random starts and passes. The OpenRAM models' unknown read data is
+  two-state there too.
 - sky130-counts and count_cells.tcl count cells by name pattern, so a flop cell with a name that
   no pattern knows would not be counted.
 - clock-tree measures rising edges only, and recognizes hold buffers by name.

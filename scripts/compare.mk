@@ -1,4 +1,4 @@
-.PHONY: sky130-counts sky130-compare compare-always
+.PHONY: sky130-counts sky130-compare compare-always sky130-bench sky130-bench-bad
 
 COMPARE_DIR = build/sky130cmp
 COMPARE_TIMEOUT = 3600
@@ -77,3 +77,15 @@ $(COMPARE_SKY130)/workload.log: $(COMPARE_SKY130)/obj/bench $(COMPARE_CASE)
 # both netlists cycle for cycle
 sky130-compare: $(COMPARE_IHP)/workload.log $(COMPARE_SKY130)/workload.log
 	tclsh scripts/compare_traces.tcl $^
+
+# the top-level bench on the sky130 build of the RTL (wrappers in rtl/sky130, the kit's macro models)
+SKY130_BENCH_DIR = build/sky130bench
+SKY130_BENCH_MODELS = $(SKY130_PRIMITIVES) $(COMPARE_SKY130_CELLS) $(SKY130_SRAM_MODELS)
+export SKY130_BENCH_MODELS
+
+sky130-bench: $(COMPARE_SKY130_CELLS)
+	scripts/sky130_bench.sh rtl $(SKY130_BENCH_DIR)/rtl
+
+# the same bench must fail on each fault patch tests/faults/sky130_*.patch
+sky130-bench-bad: $(COMPARE_SKY130_CELLS)
+	scripts/sky130_bench_bad.sh $(SKY130_BENCH_DIR)/bad

@@ -123,8 +123,11 @@ The test command is
     make test
 
 which runs the model's self-test, checks that the committed cases are what the generator writes,
-checks that any LANES other than 4 stops elaboration, and runs `signoff` on the lock, the design,
-the bench, coverage and mutants. CI (`.ci/run`) then runs the flow through placement (`make place`), the placed-design checks in both modes (`make check-placed`), the floorplan and scan
+checks that any LANES other than 4 stops elaboration, runs `signoff` on the lock, the design,
+the bench, coverage and mutants, then runs the same bench on the sky130 build of the RTL
+(`make sky130-bench`) and checks that it fails on each fault patch of that build
+(`make sky130-bench-bad`).
+CI (`.ci/run`) then runs the flow through placement (`make place`), the placed-design checks in both modes (`make check-placed`), the floorplan and scan
 targets (`make check-floorplan`) and `signoff run --early` on the placed database (`make early`).
 
 `make signoff` rebuilds the design from a clean checkout to GDS (`make finish`, results in
@@ -174,6 +177,8 @@ Other targets:
 | `make pictures` | pictures of the final layout's cells and routed wire |
 | `make rc-fit` | per-layer wire resistance and capacitance fitted to sign-off's extraction |
 | `make rc-correlation` | the flow's global-route estimate against sign-off on the worst 20 endpoints |
+| `make sky130-bench` | every run of the bench on the RTL with the sky130 wrappers and the kit's macro models (Verilator, from a zero start as sign-off's bench) |
+| `make sky130-bench-bad` | the sky130 bench on each patch tests/faults/sky130_*.patch, each of which must fail it |
 | `make formal` | proofs that the three surviving mutants change no compared output (sby, about 26 minutes) |
 | `make formal-bad` | the same checks on mutants that outputs do show, each of which must end in a counterexample |
 | `make current-density-bad` | current-density run on three damaged copies of sign-off's currents, each of which must fail |
